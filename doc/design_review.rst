@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and had only the requirements and the plan. Each worked concrete
+cases through it and reported the faults that they could show. A second
+round later worked more cases through the plan. The table keeps every
+finding, the fix taken and the test or run that covers it. Bench runs are
+named by their plusargs (``tb/dfe_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Samples at A and A+11: the error of symbol n reached the lanes in the
+       middle of the next symbol's lane cycles, so three taps in eleven
+       took the wrong gradient.
+     - high
+     - The broadcast lands in a pending register in each cluster, and the
+       lanes take it only at the first lane cycle of a symbol.
+     - ``+case=workload`` (steady 11-cycle spacing, every symbol against
+       the model, coefficient readback at the end)
+   * - R2
+     - One slot counter timed a pipeline longer than a slot, so the latency
+       varied with the spacing and the last symbol before a pause waited for
+       the next sample.
+     - medium
+     - A lane counter for the eleven lane cycles and a fixed-depth tail
+       pipeline with a valid bit started at acceptance.
+     - ``+case=spacing`` (11, 12, 13 and long gaps, latency asserted
+       constant in every run)
+   * - R3
+     - A moving cluster's window was refilled before the commit while its
+       old coefficients still filtered, enough to flip decisions.
+     - medium
+     - The cluster filters at its old offset up to the commit, clears its
+       coefficients there, and is refilled over the next three symbols
+       with its taps frozen. The model uses the same symbol indices.
+     - ``+case=move`` (a pre-echo and a feedback move in mid-stream)
+   * - R4
+     - Samples were ignored while either reset was asserted, so a reset of
+       ``aclk`` alone dropped a sample and shifted every later symbol.
+     - high
+     - ``aresetn`` clears only the AXI4-Lite channel logic; the registers
+       live on ``clk`` under ``rst_n``.
+     - ``+case=resets`` (``aresetn`` alone in mid-traffic, output against
+       the model, latency unchanged, access right after the reset)
+   * - R5
+     - An ``aclk`` reset or an AXI offset write moved clusters with no
+       refill or clear.
+     - high
+     - Live offsets are ``clk`` state and change only at a commit; an
+       offset write is a move request.
+     - ``+case=move`` and ``+case=registers`` (requests pending, offsets
+       unchanged until the commit)
+   * - R6
+     - Toggle handshakes with separate resets gave phantom requests, and a
+       short ``rst_n`` was never seen by ``aclk``.
+     - medium
+     - Level handshakes, both ends cleared by either reset, a slave that
+       starts only with both ends idle, and a minimum reset length of four
+       ``aclk`` periods.
+     - ``+test=reset_sweep`` runs (each reset in each cycle of a transfer,
+       at minimum length, from a random start state)
+   * - R7
+     - At a steady 12-cycle spacing some taps never met an ``aclk`` edge,
+       so a coefficient readback could hang.
+     - low
+     - A ``clk`` register captures the coefficient when its lane reaches
+       the tap; the slave reads that register.
+     - ``+case=registers`` (every tap of one cluster at a 12-cycle spacing
+       and with the stream idle)
+   * - R8
+     - The history pin channel was all halo, so the SRAM read registers sat
+       369 um from the pins, over the DOUT load limit.
+     - high
+     - A 140 um channel with rows within 10 um of each pin side.
+     - first placed run: SRAM read paths and DOUT load (``runs/``); the
+       floorplan check holds the pin-side rows
+   * - R9
+     - Metal5 straps could not reach the supply pins of the turned C0 and
+       C1.
+     - medium
+     - C0 and C1 are joined from the TopMetal1 straps through Via4 and
+       TopVia1 stacks.
+     - grid and macros checks of the first whole sign-off run (not yet run)
+   * - R10
+     - The unit estimates added to 41k, not the stated base, and were
+       counted before placement.
+     - medium
+     - The first synthesis is projected to the placed count before
+       ``CLUSTERS`` is set.
+     - first synthesis and placement counts in ``runs/``
+   * - S1
+     - ``rst_n`` alone during an AXI access cancelled the request, and the
+       master waited for ever for ``RVALID`` or ``BVALID``.
+     - high
+     - The channel logic keeps each accepted transfer and completes it
+       with ``SLVERR`` when ``rst_n`` cancels it; a valid response is held
+       until taken.
+     - ``+test=reset_sweep`` runs with ``rst_n``
+   * - S2
+     - Asynchronous assertion of one domain's reset could half-load a
+       register of the other domain, which keeps running.
+     - high
+     - Flip-flops read across the domains clear on a clock edge from a
+       synchronized copy of the reset; payload flip-flops have no reset.
+     - ``+test=reset_sweep`` runs (settings unchanged after ``aresetn``)
+   * - S3
+     - The output sync flags had no 1,024-symbol delay, and their meaning
+       was open.
+     - medium
+     - ``m_axis_tuser`` marks the symbol on ``m_axis_tdata``. The flags wait
+       in a queue of eight flagged samples.
+     - every case (``tuser`` compared on every symbol)
+   * - S4
+     - After a gap of 19 cycles or more, the single pending error register
+       paired an error with the wrong data.
+     - high
+     - Two pending error registers, chosen by the parity of the symbol
+       number.
+     - ``+case=spacing`` (gaps above 19 cycles, against the model)
+   * - S5
+     - Several move requests met at one commit point with no stated
+       outcome.
+     - medium
+     - One pending request per cluster; one commit per commit point, lowest
+       target first, the automatic move then dropped; ``PENDING`` shows the
+       rest.
+     - ``+case=move``

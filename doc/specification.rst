@@ -1,0 +1,405 @@
+Queanbeyan-DFE block specification
+==================================
+
+Queanbeyan-DFE is the decision-feedback equalizer of our automotive ATSC
+receiver. It takes one 10-bit 8-VSB baseband sample per symbol from timing
+recovery and hands each symbol on to the trellis decoder as a soft value,
+an eight-level decision and a reliability. It cancels pre-echoes with a
+forward filter, and post-echoes of up to 380 us with feedback clusters
+that an impulse estimate places on the strongest echoes. The block is
+``dfe``, one flat level on IHP SG13G2, closed at 125 MHz under the
+long-life grade (15 years at 125 C junction).
+
+Ports, registers and the order of requests are in the interface
+(``doc/interface.rst``). This document gives the function, exactly enough
+for the reference model (``model/``) to be bit-exact, then the pipeline,
+memories, clocks, floorplan and power plan.
+
+Sizes
+-----
+
+The top parameter ``CLUSTERS`` sets the number of feedback clusters
+(accepted 3 to 10) and the lanes that serve them. Nothing else changes
+with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - symbol rate
+     - 10.76 Msym/s; one symbol per 11 ``clk`` cycles sustained
+       (11.6 on average from timing recovery)
+   * - cursor cluster
+     - 64 taps, lags -16 to +47, fixed
+   * - pre-echo clusters
+     - 2 x 16 taps, first lag -1,024 to -32
+   * - feedback clusters
+     - ``CLUSTERS`` x 64 taps, first lag 48 to 4,032
+   * - look-ahead
+     - 1,024 symbols
+   * - decision history
+     - 4,096 decisions (380 us)
+   * - impulse estimate
+     - lags -1,024 to +4,095 (5,120 magnitudes)
+
+Number formats
+--------------
+
+Every value is an integer in two's complement. ``sat_N(v)`` clamps ``v``
+to the range of an ``N``-bit signed value. ``v >>> s`` is an arithmetic
+shift right, which rounds towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - scale
+   * - sample ``x``
+     - 10
+     - a level of +-1 is about +-32 after the receiver's gain control
+   * - soft symbol ``s``
+     - 10
+     - level ``L`` is at ``32 L``
+   * - decision ``L``
+     - 3 (index ``q``)
+     - ``L = 2 q - 7``, so index 0 to 7 is level -7, -5, ... +7
+   * - reliability ``r``
+     - 5
+     - distance to the nearest decision threshold, in soft units, at most 31
+   * - coefficient ``c`` (forward), ``b`` (feedback)
+     - 16
+     - 1.0 is 16,384
+   * - error ``e``
+     - 10
+     - soft units
+   * - step sizes ``MU_FF``, ``MU_FB``
+     - 8, unsigned
+     - see LMS update
+
+Symbol computation
+------------------
+
+Accepted samples are numbered ``k`` from reset, and sample ``k`` produces
+symbol ``n = k - 1024`` (interface, Symbol stream). Let ``x(m)`` be the
+sample numbered ``m``, and ``x(m) = 0`` for ``m < 0``. Let ``d(m)`` be the
+decision of symbol ``m``, with ``d(m)`` empty for ``m < 0``.
+
+A cluster is a set of taps with one window of data. Tap ``i`` of a cluster
+whose first lag is ``F`` has lag ``F + i``. The window of a forward cluster
+at symbol ``n`` holds ``w(i) = x(n - F - i)``; that of a feedback cluster
+holds ``w(i) = d(n - F - i)``. Each window has two more entries than the
+cluster has taps, so that ``w(i + 2)`` is the datum that tap ``i`` used two
+symbols earlier.
+
+A feedback datum is the level ``D = 2q - 7`` of a decision, or zero when
+the decision is erased: when it is empty, or when its reliability is at or
+below ``ERASE``. An empty decision has level index 0 and reliability 0.
+
+For each symbol ``n``, in this order:
+
+1. LMS update with the error of symbol ``n - 2`` (zero for ``n < 2``).
+   When ``CONTROL[0]`` is set, every tap of the forward clusters (cursor
+   and pre-echo) takes
+
+   ``c = sat_16(c + ((MU_FF * e(n-2) * w(i+2) + 8192) >>> 14))``
+
+   When ``CONTROL[1]`` is set, every tap of the feedback clusters takes
+
+   ``b = sat_16(b + ((MU_FB * e(n-2) * D(i+2) + 512) >>> 10))``
+
+   where ``D(i+2)`` is the feedback datum of window entry ``i + 2``. A
+   cluster that is being refilled after a move (below) takes no update.
+   ``MU_FF``, ``MU_FB``, ``ERASE`` and ``CONTROL`` are read once for the
+   whole symbol.
+
+2. Filter with the updated coefficients:
+
+   ``y(n) = sum over forward taps of c * w(i) + sum over feedback taps of
+   32 * b * D(i)``
+
+   A cluster that is being refilled adds nothing. The sum is exact (36
+   bits hold it).
+
+3. Soft symbol: ``s(n) = sat_10((y(n) + 8192) >>> 14)``.
+
+4. Slice: ``q = min(max(s >>> 6, -4), 3) + 4`` and ``L = 2q - 7``.
+   The thresholds lie at 0, +-64, +-128 and +-192.
+
+5. Reliability: the distance from ``s`` to the nearest threshold,
+   ``r = min(31, min over thresholds t of |s - t|)``.
+
+6. Error: ``e(n) = 32 L - s(n)``, which lies within -288 to +287.
+
+7. The decision ``d(n) = (q, r)`` enters the history.
+
+The output word is ``s`` in ``[9:0]``, ``q`` in ``[12:10]`` and ``r >> 2``
+in ``[15:13]``. ``m_axis_tuser`` carries the flags of sample ``n``.
+
+After ``rst_n`` every coefficient is zero except cursor tap 16 (lag 0),
+which is 16,384. Offsets take their reset values (interface, Register map)
+and every window and memory reads as zero (samples) or empty (decisions).
+
+Moves
+-----
+
+At a commit point (below) at most one cluster moves. The commit takes
+effect at the symbol ``n_c`` produced by the sample of the commit point.
+From symbol ``n_c`` on the cluster has its new first lag, all its
+coefficients are zero, and for symbols ``n_c``, ``n_c + 1`` and
+``n_c + 2`` it is being refilled: it adds nothing and takes no update.
+From symbol ``n_c + 3`` on it filters and adapts normally, with window
+entries ``w(0)`` to ``w(T - 1)`` (``T`` taps) as the window rule gives
+them and the two extra entries ``w(T)`` and ``w(T + 1)`` at zero or empty.
+These two then fill in as the window shifts. The symbol stream keeps its
+cadence and latency throughout.
+
+Requested offsets are clamped into range: 48 to 4,032 for a feedback
+cluster, -1,024 to -32 for a pre-echo cluster.
+
+Impulse estimator
+-----------------
+
+The estimator keeps a capture of the most recent samples (at most 6,144).
+The capture starts after reset and again after each commit point, and
+counts the samples that it has taken since.
+
+A field sync flag on accepted sample ``k_f`` is taken when the estimator is
+idle and at least 1,024 samples were captured before ``k_f``. Otherwise it
+is ignored and counted in ``SYNC_IGNORED``. A segment sync flag has no
+effect on the estimator. Once a field sync is taken the estimator is busy
+until its commit point, and it freezes the capture after sample
+``k_f + 4609``.
+
+The PN511 sequence ``p(i)``, ``i = 0 .. 510``, is the output of a 9-bit
+shift register ``g[8:0]`` that starts at ``9'b0_1000_0000``. Each step
+outputs ``g[8]`` and shifts ``g`` left by one, entering
+``g[8] ^ g[6] ^ g[5] ^ g[3] ^ g[2] ^ g[0]`` at ``g[0]``
+(polynomial x^9 + x^7 + x^6 + x^4 + x^3 + x + 1). Bit 1 counts +1 and
+bit 0 counts -1. The sequence starts four samples after the field sync
+flag, after the segment sync.
+
+For every lag ``l`` from -1,024 to +4,095 the estimator forms
+
+``C(l) = sum over i = 0 .. 510 of p(i) * x(k_f + 4 + l + i)``
+
+and the magnitude ``M(l) = |C(l)| >> 6`` (12 bits; no clamp is needed).
+
+Cluster placement
+-----------------
+
+The commit point of a taken field sync is accepted sample
+``k_c = k_f + 16384``. At the commit point the placement unit commits one
+move (interface, Move requests). The automatic move is decided from the
+estimate and the offsets that are live just before the commit:
+
+1. A lag is covered when it lies inside the cursor window (-16 to +47) or
+   inside the window of any pre-echo or feedback cluster.
+2. Among the uncovered lags from -1,024 to -17 and from +48 to +4,095,
+   take the lag ``l*`` with the largest ``M``; on a tie the lowest lag.
+   If ``M(l*)`` is below ``MOVE_MIN`` there is no move.
+3. The strength of a cluster is the largest ``M`` inside its window.
+   If ``l* >= 48``, the candidate is the feedback cluster of least
+   strength (on a tie the lowest number), with new first lag
+   ``clamp(l* - 8, 48, 4032)``. If ``l* <= -17``, it is the pre-echo
+   cluster of least strength (tie: cluster 0), with new first lag
+   ``clamp(l* - 4, -1024, -32)``.
+4. The candidate moves only if its strength is below ``M(l*)``.
+
+The capture then restarts with the next accepted sample.
+
+Timing of the symbol pipeline
+-----------------------------
+
+Let the sample of symbol ``n`` be accepted at edge ``A`` of ``clk``, and
+number later edges from there. Each symbol uses eleven lane cycles, so
+samples closer than 11 cycles are dropped (interface, Sample stream). A
+valid bit started at ``A`` runs down a fixed-depth tail pipeline to the
+output, so the latency never waits for the next sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work for symbol ``n``
+   * - ``A``
+     - sample registered, index and flags counted
+   * - ``A + 1``
+     - window heads read or bypassed from the packing register
+   * - ``A + 2``
+     - windows shift; the working error register takes ``e(n - 2)``;
+       lane cycle 0
+   * - ``A + 2 .. A + 12``
+     - lane cycles 0 to 10: lane ``j`` of a cluster serves tap
+       ``11 j + t`` in lane cycle ``t``
+   * - ``A + 3 .. A + 17``
+     - lane pipelines: select, update product, update, filter product,
+       accumulate
+   * - ``A + 18``
+     - partial sum of each cluster
+   * - ``A + 19``
+     - sum of all partial sums
+   * - ``A + 20``
+     - soft symbol, slice, reliability, error
+   * - ``A + 21``
+     - output register, ``m_axis_tvalid``; ``MU * e`` products
+   * - ``A + 22 .. A + 23``
+     - error broadcast to the pending register of every cluster
+
+The decoder takes the output register at edge ``A + 22``, so the latency
+is 22 cycles, against the limit of 24. The error of
+symbol ``n`` is in the pending registers by edge ``A + 23``. The earliest
+next-but-one sample is accepted at ``A + 22``, and its lanes take the
+pending error at edge ``A + 24``. Each cluster keeps two pending error
+registers, written by the parity of the symbol number: symbol ``n`` takes
+the one that holds ``e(n - 2)``, so a pause of any length in the stream
+never pairs an error with the wrong data.
+
+A feedback cluster has six lanes (66 slots for 64 taps). The forward
+filter has ten lanes: six for the cursor cluster and two for each
+pre-echo cluster. Feedback lanes multiply by shift and add, since a level
+is +-1, 3, 5 or 7: the slicer broadcasts ``MU_FB * e`` times 1, 3, 5 and
+7, and a lane selects and negates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - macro
+     - holds
+   * - D0, D1
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - delay line: 1,536 samples, three 10-bit samples a word, circular
+   * - H0 to H3
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - decision history: 4,096 decisions, two (3-bit index, 5-bit
+       reliability) a word; word address mod 4 selects the macro
+   * - C0, C1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - capture: 6,144 samples, six a word, circular
+   * - E0, E1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - impulse estimate: 5,120 magnitudes, five 12-bit values a word
+
+Each macro sits in a wrapper that ties its BIST pins inactive, its bit
+mask to all ones and ``A_DLY``/``B_DLY`` to 1. The two-ports have no
+conflict handling, so the delay line and history never read a word in
+the cycle in which it is written. The macros hold old data after reset,
+so each memory keeps a fill count and a read of a word not written since
+reset returns zero. Read data goes straight into a register placed at the
+macro's pins, because clock to ``DOUT`` at the slow corner is 5.3 to
+6.6 ns of the 7.76 ns that a cycle leaves after uncertainty.
+
+The delay line and history reads for the windows happen in spare cycles
+of each slot. After a move the moved window is refilled from the new
+offset in the spare cycles of the next three symbols: 33 history words
+for a feedback window (66 entries) and 7 delay-line words for a pre-echo
+window (18 entries).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uses
+   * - ``clk``
+     - 8.0 ns
+     - datapath, estimator, placement, register file
+   * - ``aclk``
+     - 16.0 ns
+     - AXI4-Lite channel logic
+
+``aclk`` is divided outside the block from the source of ``clk`` and is
+edge-aligned with it, so paths between the two are timed as synchronous
+and the two trees are balanced to each other. Every request from ``aclk``
+to ``clk`` is a level held until the other side answers, never a pulse
+one ``aclk`` cycle long, which ``clk`` would see twice. Both ends of each
+handshake are cleared by either reset, and the slave starts a new transfer
+only when both ends are idle. Reset lengths and effects are in the
+interface (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8 ns, ``aclk`` 16 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``aclk`` 40 ns
+
+Scan and clock gates
+--------------------
+
+Flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by placement into ten chains, balanced to within one flip-flop,
+from ``scan_in[9:0]`` on the west edge to ``scan_out[9:0]`` on the east.
+``scan_mode`` holds the synchronized resets inactive. Every clock gate is
+``sg13g2_slgcp_1`` behind one wrapper, with its test enable on
+``scan_en``: one per coefficient bank (the six coefficients that a
+cluster's lanes write in one lane cycle, so 11 a cluster), one per
+window, and the same for the forward filter.
+
+Grade
+-----
+
+One script reads the installed kit at build time and applies the
+long-life grade in every stage from placement on. It only tightens, so
+the kit's decks apply unchanged.
+
+- A late derate of 6% on cell delays at the slow corner, and 4% late on
+  capture-clock cells for hold at both corners, on top of 5% OCV.
+- Transition at most 0.8 ns on data nets and 0.35 ns on clock nets;
+  fanout at most 16 (the kit's own limit of 8 binds first).
+- Every clock net above the leaf buffers on Metal4 and Metal5 only, at
+  double width and double spacing.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - ``clk``
+     - 8.0 ns at slow, 1.08 V, 125 C; hold also at fast; setup uncertainty
+       0.24 ns, hold 50 ps
+   * - ``aclk``
+     - 16.0 ns, synchronous to ``clk``
+   * - scan shift
+     - 25 MHz on 10 balanced chains
+   * - sample input
+     - 3.2 ns after ``clk``
+   * - symbol output
+     - 3.6 ns before ``clk``
+   * - AXI4-Lite
+     - input 7.2 ns, output 8.0 ns of ``aclk``
+   * - clock insertion, skew
+     - at most 3.0 ns, at most 0.6 ns, both trees
+   * - outline
+     - rectangle 1.6:1, long side along the data flow, 62% utilization
+   * - routing
+     - signals on Metal1 to Metal5; grid on Metal5 and TopMetal1;
+       TopMetal2 belongs to the chip
+   * - static IR drop
+     - 2% per rail
+   * - latency
+     - constant, at most 24 cycles (22 by design)
+   * - LMS delay
+     - the error of symbol ``n`` is in effect for symbol ``n + 2``
+   * - cells
+     - about 105,000 placed, with ten SRAM macros
