@@ -1,0 +1,557 @@
+"""Writes the bench cases under tests/cases/ from the reference model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dfe_model as model
+from dfe_model import (
+    COEF_DATA, COEF_SELECT, CONTROL, DROPPED, ERASE, FB_OFFSET, ID, MOVE_MIN, MOVES, MU_FB, MU_FF,
+    PENDING, PRE_OFFSET, STATUS, SYNC_IGNORED, AXI_RESET, END, READ, READ_ANY, RESET, SAMPLE, WRITE,
+    Event, Run,
+)
+
+SEGMENT = 832
+SEGMENT_SYNC = (5, -5, -5, 5)
+PN_START = 4
+AXI_OP = 60
+GAP_LIMIT = 0xFFFF
+
+COVERED_ECHOES = {1: 0.08, 3: -0.03, -40: 0.06, 150: 0.07, 400: -0.04}
+MOVE_ECHOES = {1: 0.03, -300: 0.03, 150: 0.03, 1500: 0.12}
+
+DATAPATH_REGISTERS = (CONTROL, MU_FF, MU_FB, ERASE)
+
+
+class Stream:
+    """8-VSB segments through a multipath channel, rounded to 10-bit samples."""
+
+    def __init__(self, seed, echoes, length, phase=0, field_segments=(), noise=2.0, junk=False):
+        rng = np.random.default_rng(seed)
+        before = max([lag for lag in echoes if lag > 0], default=0)
+        after = max([-lag for lag in echoes if lag < 0], default=0)
+        positions = np.arange(-before, length + after)
+        levels = 2 * rng.integers(0, 8, positions.size) - 7
+
+        place = positions + phase
+        offset = place % SEGMENT
+        segment = place // SEGMENT
+        for i, level in enumerate(SEGMENT_SYNC):
+            levels[offset == i] = level
+        pn = np.where(model.PN511 > 0, 5, -5)
+        for field in field_segments:
+            start = field * SEGMENT - phase + before + PN_START
+            for i in range(511):
+                if 0 <= start + i < levels.size:
+                    levels[start + i] = pn[i]
+
+        signal = levels.astype(float)
+        for lag, gain in echoes.items():
+            signal = signal + gain * np.roll(levels, lag)
+        signal = 32.0 * signal + rng.normal(0.0, noise, signal.size)
+        signal = np.clip(np.rint(signal), -512, 511).astype(np.int64)
+
+        keep = slice(before, before + length)
+        self.samples = signal[keep]
+        self.truth = (levels[keep] + 7) // 2
+        self.user = np.where(offset[keep] == 0, 1, 0)
+        for field in field_segments:
+            m = field * SEGMENT - phase
+            if 0 <= m < length:
+                self.user[m] |= 2
+        self.junk = rng.integers(0, 64, length) if junk else np.zeros(length, dtype=np.int64)
+        self.position = 0
+
+    def flag(self, position, user):
+        self.user[position] |= user
+
+    def next(self):
+        m = self.position
+        self.position += 1
+        data = (int(self.samples[m]) & 0x3FF) | (int(self.junk[m]) << 10) | (int(self.user[m]) << 16)
+        return data, int(self.truth[m])
+
+
+class Timeline:
+    def __init__(self, stream):
+        self.stream = stream
+        self.events = []
+        self.used = set()
+        self.now = 0
+        self.axi_free = 0
+        self.axi_windows = {}
+
+    def add(self, cycle, kind, address=0, data=0, truth=None):
+        assert cycle not in self.used, cycle
+        self.used.add(cycle)
+        event = Event(cycle, kind, address, data, truth)
+        self.events.append(event)
+        return event
+
+    def samples(self, count, spacing=11):
+        spacings = spacing if callable(spacing) else (lambda: spacing)
+        for _ in range(count):
+            data, truth = self.stream.next()
+            self.add(self.now, SAMPLE, 0, data, truth)
+            self.now += spacings()
+
+    def extra(self, offset, data):
+        self.add(self.now - offset, SAMPLE, 0, data)
+
+    def op(self, kind, address, data=0, at=None):
+        cycle = self.now if at is None else at
+        while cycle in self.used:
+            cycle += 1
+        event = self.add(cycle, kind, address, data)
+        start = max(cycle, self.axi_free)
+        self.axi_free = start + AXI_OP
+        self.axi_windows[id(event)] = (start, self.axi_free)
+        if at is None:
+            self.now = cycle + 1
+        return event
+
+    def write(self, address, data, at=None):
+        return self.op(WRITE, address, data, at)
+
+    def read(self, address, at=None):
+        return self.op(READ, address, 0, at)
+
+    def coefficient(self, target, tap, at=None):
+        self.write(COEF_SELECT, (tap << 8) | target, at)
+        return self.read(COEF_DATA, None if at is None else at + 2)
+
+    def settle(self, margin=40):
+        self.now = max(self.now, self.axi_free + margin)
+
+    def idle(self, cycles):
+        self.now += cycles
+
+    def reset(self, kind, length):
+        self.settle(100)
+        self.add(self.now, kind, 0, length)
+        self.now += length
+
+    def end(self, wait=600):
+        self.settle(40)
+        self.add(self.now, END, 0, wait)
+
+    def ordered(self):
+        return sorted(self.events, key=lambda event: event.cycle)
+
+
+class CheckedRun(Run):
+    """Replay that also records what each compared read depends on, for the margin checks."""
+
+    def observe(self, number, event):
+        if not hasattr(self, "context"):
+            self.context = {}
+        if event.kind in (READ, READ_ANY):
+            self.context[number] = (self.equalizer.control, self.equalizer.coef_select)
+
+
+def check_margins(name, events, run, windows):
+    problems = []
+    accepted = [cycle for cycle, _, _ in run.accepted]
+    offers = [event.cycle for event in events if event.kind == SAMPLE]
+    flagged = [event.cycle for event in events if event.kind == SAMPLE and (event.data >> 17) & 1]
+    commits = run.commit_cycles
+    dropped = run.dropped_offers
+
+    def near(cycles, low, high):
+        return any(low <= cycle <= high for cycle in cycles)
+
+    for number, event in enumerate(events):
+        window = windows.get(id(event), (event.cycle, event.cycle))
+        low, high = window[0] - 30, window[1] + 30
+        if event.kind == WRITE and event.address in DATAPATH_REGISTERS:
+            if near(offers, window[0] - 30, window[1] + 60):
+                problems.append(f"datapath write at {event.cycle} too close to samples")
+        if event.kind == WRITE and FB_OFFSET <= event.address < COEF_SELECT:
+            if near(commits, window[0] - 11, window[1] + 120):
+                problems.append(f"offset write at {event.cycle} too close to a commit")
+        if event.kind in (RESET, AXI_RESET):
+            busy = [w for w in windows.values() if w[0] <= event.cycle + 2 and w[1] + 40 >= event.cycle]
+            if busy:
+                problems.append(f"AXI transfer in flight at the reset in {event.cycle}")
+        if event.kind == RESET:
+            release = event.cycle + event.data
+            if near(offers, event.cycle - 3, event.cycle + 3) or near(offers, release - 2, release + 5):
+                problems.append(f"samples at the reset edges of {event.cycle}")
+            ends = [cycle + model.LATENCY for cycle in accepted]
+            if near(ends, event.cycle - 3, event.cycle + 3):
+                problems.append(f"a symbol leaves at the reset of {event.cycle}")
+        if event.kind != READ:
+            continue
+        address = event.address
+        control, select = run.context[number]
+        if address == DROPPED and near(dropped, low, high):
+            problems.append(f"DROPPED read at {event.cycle} near a drop")
+        if address in (SYNC_IGNORED, STATUS) and near(flagged, low, high):
+            problems.append(f"read of {address:#x} at {event.cycle} near a field sync")
+        if address in (STATUS, MOVES, PENDING, COEF_DATA) or FB_OFFSET <= address < COEF_SELECT:
+            if near(commits, low - 300, high + 300):
+                problems.append(f"read of {address:#x} at {event.cycle} near a commit")
+        if address == COEF_DATA:
+            target = select & 0x1F
+            adapting = control & (2 if target < 16 else 1)
+            if adapting and near(accepted, low, high):
+                problems.append(f"COEF_DATA read at {event.cycle} while its cluster adapts")
+    if run.equalizer.flag_hazards:
+        problems.append(f"flag queue full next to a pop at samples {run.equalizer.flag_hazards}")
+    if run.equalizer.sync_hazards:
+        problems.append(f"field sync at the capture limit at samples {run.equalizer.sync_hazards}")
+    for record in run.equalizer.commits:
+        if record["magnitude"] is None:
+            continue
+        wide = model.place(record["magnitude"], record["pre_first"], record["feedback_first"],
+                           record["move_min"], extra=2)
+        if wide != record["automatic"]:
+            problems.append(f"placement at sample {record['sample']} depends on the window width")
+    for problem in problems:
+        print(f"{name}: {problem}", file=sys.stderr)
+    return not problems
+
+
+def case_workload(clusters):
+    phase = (-1040) % SEGMENT
+    stream = Stream(11, COVERED_ECHOES, 4200, phase, field_segments=(2,))
+    timeline = Timeline(stream)
+    timeline.samples(4100)
+    timeline.idle(200)
+
+    reads = [(0, tap) for tap in (0, 1, 2, 31, 63)]
+    reads += [(1, tap) for tap in (37, 38, 39)]
+    reads += [(model.CURSOR_TARGET, tap) for tap in (0, 15, 16, 17, 18, 19, 63)]
+    reads += [(model.PRE_TARGET, tap) for tap in (7, 8, 9, 15)]
+    reads += [(model.PRE_TARGET + 1, 0)]
+    for target, tap in reads:
+        timeline.coefficient(target, tap)
+    timeline.end()
+    return timeline
+
+
+def case_move(clusters):
+    phase = (-1040) % SEGMENT
+    first_field = 2
+    second_field = first_field + 21
+    commit_one = 1040 + model.COMMIT_DISTANCE
+    commit_two = 1040 + 21 * SEGMENT + model.COMMIT_DISTANCE
+    length = commit_two + 230
+    # seed chosen so that the first estimate's strongest uncovered lag is the echo at 1,500
+    stream = Stream(10, MOVE_ECHOES, length, phase, field_segments=(first_field, second_field))
+    timeline = Timeline(stream)
+
+    # small steps while the echo at 1,500 is uncovered, since its ISI would make the adaptation drift
+    timeline.write(MU_FF, 2)
+    timeline.write(MU_FB, 1)
+    timeline.settle(100)
+    timeline.samples(commit_one + 40)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+    timeline.read(PRE_OFFSET)
+    timeline.read(PRE_OFFSET + 4)
+
+    timeline.samples(400)
+    timeline.idle(40)
+    timeline.write(MU_FF, 0x10)
+    timeline.write(MU_FB, 0x10)
+    timeline.settle(100)
+    timeline.samples(100)
+    timeline.write(PRE_OFFSET, -306 & 0xFFFFFFFF)
+    timeline.write(PRE_OFFSET + 4, -2000 & 0xFFFFFFFF)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    timeline.read(PRE_OFFSET)
+
+    timeline.samples(6000)
+    last = timeline.now - 11
+    axi_reset = last + 5
+    timeline.add(axi_reset, AXI_RESET, 0, 8)
+    release = axi_reset + 8
+    timeline.read(PENDING, at=release)
+    timeline.read(PRE_OFFSET, at=release + 1)
+
+    remaining = commit_two + 40 - stream.position
+    timeline.samples(remaining)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+    timeline.read(PRE_OFFSET)
+    timeline.read(PRE_OFFSET + 4)
+    timeline.samples(length - stream.position)
+    timeline.end()
+    return timeline
+
+
+def case_spacing(clusters):
+    rng = np.random.default_rng(33)
+    phase = (-1024) % SEGMENT
+    stream = Stream(33, COVERED_ECHOES, 2400, phase, field_segments=(1, 2, 3), junk=True)
+    stream.flag(1023, 2)
+    for m in range(1100, 1110):
+        stream.flag(m, 1)
+    timeline = Timeline(stream)
+    pauses = (20, 21, 25, 33, 47, 100, 257)
+
+    def run(count):
+        for _ in range(count):
+            spacing = int(rng.choice((11, 12, 13), p=(0.5, 0.3, 0.2)))
+            if stream.position in range(1095, 1115):
+                spacing = 11
+            elif rng.random() < 0.03:
+                spacing = int(rng.choice(pauses))
+            timeline.samples(1, spacing)
+            if stream.position not in range(1095, 1115) and rng.random() < 0.05:
+                gap = int(rng.integers(1, 11))
+                if gap < spacing:
+                    user = int(rng.choice((0, 1, 2, 3)))
+                    junk = int(rng.integers(0, 1 << 16))
+                    timeline.add(timeline.now - spacing + gap, SAMPLE, 0, junk | (user << 16))
+
+    run(700)
+    timeline.idle(100)
+    timeline.read(DROPPED)
+    timeline.read(SYNC_IGNORED)
+    timeline.read(STATUS)
+    timeline.settle(40)
+    timeline.write(ERASE, 3)
+    timeline.write(MU_FB, 0x14)
+    timeline.settle(100)
+
+    run(1300)
+    timeline.idle(100)
+    timeline.read(DROPPED)
+    timeline.read(SYNC_IGNORED)
+    timeline.read(STATUS)
+    timeline.read(DROPPED)
+    timeline.settle(100)
+
+    run(2400 - stream.position)
+    timeline.end()
+    return timeline
+
+
+def case_registers(clusters):
+    phase = (-1040) % SEGMENT
+    stream = Stream(44, COVERED_ECHOES, 3000, phase, field_segments=(2,))
+    timeline = Timeline(stream)
+
+    reset_reads = [ID, CONTROL, MU_FF, MU_FB, ERASE, MOVE_MIN, STATUS, DROPPED, SYNC_IGNORED, MOVES,
+                   PENDING, PRE_OFFSET, PRE_OFFSET + 4, COEF_SELECT, COEF_DATA]
+    reset_reads += [FB_OFFSET + 4 * f for f in range(10)]
+    reset_reads += [0x02C, 0x03C, 0x088, 0x0FC, 0x108, 0x200, 0xFFC]
+    for address in reset_reads:
+        timeline.read(address)
+
+    checks = [(MU_FF, 0x18), (MU_FB, 0x0C), (ERASE, 0x02), (MOVE_MIN, 0x123), (CONTROL, 0x3),
+              (CONTROL, 0x7), (COEF_SELECT, 0x0A12), (COEF_SELECT, 0x3F1F), (COEF_SELECT, 0x1012)]
+    for address, data in checks:
+        timeline.write(address, data)
+        timeline.read(address)
+    timeline.read(COEF_DATA)
+    timeline.coefficient(model.CURSOR_TARGET, 15)
+    timeline.coefficient(model.PRE_TARGET, 20)
+    timeline.coefficient(12, 3)
+
+    timeline.write(FB_OFFSET + 8, 1000)
+    timeline.read(FB_OFFSET + 8)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    timeline.write(FB_OFFSET + 4, 4095)
+    timeline.read(STATUS)
+    timeline.read(STATUS)
+    timeline.write(FB_OFFSET, 10)
+    timeline.write(PRE_OFFSET + 4, 0)
+    timeline.write(PRE_OFFSET, -5000 & 0xFFFFFFFF)
+    timeline.read(PRE_OFFSET)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    timeline.write(FB_OFFSET, 700)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    timeline.write(ID, 0x12345678)
+    timeline.write(STATUS, 0xFFFFFFFF)
+    timeline.write(0x060 if clusters < 9 else 0x0C0, 0xFFFFFFFF)
+    timeline.read(ID)
+    timeline.read(STATUS)
+    timeline.read(0x060 if clusters < 9 else 0x0C0)
+    timeline.settle(100)
+
+    timeline.samples(1600)
+    timeline.idle(100)
+    for tap in range(64):
+        timeline.coefficient(1, tap)
+    timeline.read(STATUS)
+    timeline.read(DROPPED)
+    timeline.settle(40)
+    timeline.write(CONTROL, 4)
+    timeline.settle(100)
+
+    start = timeline.now
+    taps = [(1, tap) for tap in range(64)] + [(model.CURSOR_TARGET, tap) for tap in (15, 16, 17)]
+    for number, (target, tap) in enumerate(taps):
+        timeline.coefficient(target, tap, at=start + 5 + 120 * number)
+    count = (120 * len(taps) + 200) // 12
+    timeline.samples(count, 12)
+    timeline.read(CONTROL)
+    timeline.end()
+    return timeline
+
+
+def case_resets(clusters):
+    phase = (-1040) % SEGMENT
+    stream = Stream(55, COVERED_ECHOES, 6000, phase, field_segments=(2,))
+    timeline = Timeline(stream)
+
+    timeline.samples(500)
+    timeline.idle(100)
+    timeline.write(MU_FF, 0x20)
+    timeline.write(MOVE_MIN, 0x0AB)
+    timeline.settle(100)
+    timeline.samples(600)
+
+    # the last sample's symbol is still in flight at the reset, the one before has left
+    last = timeline.now - 11
+    reset = last + 16
+    timeline.add(reset, RESET, 0, 8)
+    release = reset + 8
+    timeline.now = reset + 4
+    timeline.samples(1)
+    timeline.read(MU_FF, at=release)
+    timeline.read(MOVE_MIN, at=release + 1)
+    timeline.read(CONTROL, at=release + 2)
+    timeline.write(MOVE_MIN, 0x0CD, at=release + 3)
+    timeline.now = release + 6
+    timeline.samples(1150)
+
+    last = timeline.now - 11
+    axi_reset = last + 5
+    timeline.add(axi_reset, AXI_RESET, 0, 8)
+    release = axi_reset + 8
+    timeline.read(MOVE_MIN, at=release)
+    timeline.write(MOVE_MIN, 0x055, at=release + 1)
+    timeline.read(MOVE_MIN, at=release + 2)
+    timeline.read(ID, at=release + 3)
+    timeline.samples(300)
+
+    last = timeline.now - 11
+    both = last + 15
+    timeline.add(both, AXI_RESET, 0, 8)
+    timeline.add(both + 1, RESET, 0, 8)
+    release = both + 9
+    timeline.read(ID, at=release)
+    timeline.read(MOVE_MIN, at=release + 1)
+    timeline.now = release + 6
+    timeline.samples(200)
+    timeline.end()
+    return timeline
+
+
+CASES = [
+    ("workload", case_workload),
+    ("move", case_move),
+    ("spacing", case_spacing),
+    ("registers", case_registers),
+    ("resets", case_resets),
+]
+
+
+def statistics(symbols, first=0):
+    wanted = [s for s in symbols if s.n >= first and s.truth is not None]
+    if not wanted:
+        return None
+    errors = sum(1 for s in wanted if (s.word >> 10) & 7 != s.truth)
+    power = float(np.mean([s.error * s.error for s in wanted]))
+    return errors / len(wanted), power, len(wanted)
+
+
+def build(name, maker, clusters):
+    timeline = maker(clusters)
+    events = timeline.ordered()
+    run = CheckedRun(clusters).replay(events)
+    windows = {}
+    for event in events:
+        if id(event) in timeline.axi_windows:
+            windows[id(event)] = timeline.axi_windows[id(event)]
+    good = check_margins(name, events, run, windows)
+    for number, event in enumerate(events):
+        if event.kind == READ:
+            event.data = run.reads[number]
+    return events, run, good
+
+
+def write_case(folder, events, run):
+    os.makedirs(folder, exist_ok=True)
+    lines = []
+    previous = 0
+    for event in events:
+        gap = event.cycle - previous
+        assert 0 < gap <= GAP_LIMIT or (gap == 0 and not lines), (event.cycle, gap)
+        previous = event.cycle
+        word = (gap << 48) | (event.kind << 44) | ((event.address & 0xFFF) << 32) | (event.data & 0xFFFFFFFF)
+        lines.append(f"{word:016x}")
+    with open(os.path.join(folder, "timeline.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    lines = []
+    for symbol in run.symbols:
+        word = (symbol.offered << 32) | (symbol.user << 16) | symbol.word
+        lines.append(f"{word:016x}")
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        handle.write("\n".join(lines) + ("\n" if lines else ""))
+
+    with open(os.path.join(folder, "count.hex"), "w") as handle:
+        handle.write(f"{len(events):08x}\n{len(run.symbols):08x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--clusters", type=int, default=8)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+
+    good = True
+    total = 0
+    for name, maker in CASES:
+        if arguments.only and name not in arguments.only:
+            continue
+        events, run, fine = build(name, maker, arguments.clusters)
+        good = good and fine
+        write_case(os.path.join(arguments.out, name), events, run)
+        cycles = events[-1].cycle + events[-1].data
+        total += cycles
+        if arguments.quiet:
+            continue
+        samples = sum(1 for event in events if event.kind == SAMPLE)
+        print(f"{name}: {len(events)} events, {samples} samples offered, {len(run.accepted)} accepted, "
+              f"{len(run.symbols)} symbols, {cycles} cycles")
+        for record in run.equalizer.commits:
+            print(f"  commit at sample {record['sample']}: move {record['move']}, automatic "
+                  f"{record['automatic']}, requests {record['requested']}")
+        numbers = [s.n for s in run.symbols]
+        if numbers:
+            last = max(numbers)
+            for label, start in (("all", 0), ("last 1000", last - 999)):
+                result = statistics(run.symbols, start)
+                if result:
+                    print(f"  {label}: decision errors {result[0]:.4f}, error power {result[1]:.1f} "
+                          f"over {result[2]} symbols")
+    if not arguments.quiet:
+        print(f"total: {total} cycles")
+    if not good:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
