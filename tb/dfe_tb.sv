@@ -1,0 +1,789 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of dfe: replays a reference-model case (+case=NAME) or runs a reset test (+test=NAME)
+module dfe_tb;
+
+  localparam int EVENTS = 524288;
+  localparam int START_CYCLE = -15;
+  localparam int MIN_RESET = 8;
+  localparam longint WATCHDOG_RESET_MIN = 24000;
+  localparam longint WATCHDOG_SWEEP = 40000;
+
+  localparam int KIND_SAMPLE = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_READ = 2;
+  localparam int KIND_READ_ANY = 3;
+  localparam int KIND_RESET = 4;
+  localparam int KIND_CHANNEL_RESET = 5;
+  localparam int KIND_END = 6;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OKAY = 1;
+  localparam int CHECK_DATA = 2;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] MU_FF = 12'h008;
+  localparam logic [11:0] MU_FB = 12'h00C;
+  localparam logic [11:0] ERASE = 12'h010;
+  localparam logic [11:0] MOVE_MIN = 12'h014;
+  localparam logic [11:0] STATUS = 12'h018;
+  localparam logic [11:0] DROPPED = 12'h01C;
+  localparam logic [11:0] SYNC_IGNORED = 12'h020;
+  localparam logic [11:0] PENDING = 12'h028;
+  localparam logic [11:0] FB_OFFSET = 12'h040;
+  localparam logic [11:0] PRE_OFFSET = 12'h080;
+  localparam logic [11:0] COEF_SELECT = 12'h100;
+  localparam logic [11:0] COEF_DATA = 12'h104;
+
+  // registers that the reset tests set, with their reset and test values
+  localparam int CHECKED = 7;
+  localparam logic [11:0] CHECKED_ADDRESS [CHECKED] = '{CONTROL, MU_FF, MU_FB, ERASE, MOVE_MIN, COEF_SELECT, PENDING};
+  localparam logic [31:0] RESET_VALUE [CHECKED] = '{32'h7, 32'h10, 32'h10, 32'h0, 32'h40, 32'h0, 32'h0};
+  localparam logic [31:0] TEST_VALUE [CHECKED] = '{32'h1, 32'h0C, 32'h21, 32'h03, 32'h123, 32'h0512, 32'h2};
+  localparam logic [31:0] MOVE_REQUEST = 32'h200;
+  localparam logic [31:0] SWEEP_VALUE = 32'h5A;
+
+  logic        clk = 0;
+  logic        aclk = 0;
+  logic        rst_n = 0;
+  logic        aresetn = 0;
+  logic        s_axis_tvalid = 0;
+  logic [15:0] s_axis_tdata = 0;
+  logic [1:0]  s_axis_tuser = 0;
+  logic        m_axis_tvalid;
+  logic [15:0] m_axis_tdata;
+  logic [1:0]  m_axis_tuser;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic [9:0]  scan_out;
+
+  real         period_ns = 8.0;
+  longint      cycle_now = START_CYCLE;
+  longint      watchdog_cycle = 1000;
+  string       case_name = "";
+  string       test_name = "";
+  bit          replaying = 0;
+  bit          registers_ready = 0;
+  int          outcomes [4] = '{0, 0, 0, 0};
+
+  // reset schedule: a reset is low in cycles start .. end-1
+  longint      reset_start = START_CYCLE - 1;
+  longint      reset_end = -5;
+  longint      channel_reset_start = START_CYCLE - 1;
+  longint      channel_reset_end = -5;
+
+  // case
+  logic [31:0] counts [2];
+  logic [63:0] timeline [EVENTS];
+  int          event_count = 0;
+  int          next_event = 0;
+  longint      next_event_cycle = 0;
+  longint      end_cycle = -1;
+  int          clusters = 0;
+
+  // own sample stream
+  bit          stream_on = 0;
+  bit          stream_drops = 0;
+  bit          stream_field_sync = 0;
+  longint      next_regular = 0;
+  longint      early_cycle = -1;
+  int          offered = 0;
+  longint      burst [$];
+  logic [31:0] random_state = 32'h2545_F491;
+
+  dfe dut (
+    .clk            (clk),
+    .aclk           (aclk),
+    .rst_n          (rst_n),
+    .aresetn        (aresetn),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (10'd0),
+    .scan_out       (scan_out)
+  );
+
+  dfe_tb_axi_master u_axi (
+    .clk     (clk),
+    .aclk    (aclk),
+    .rst_n   (rst_n),
+    .aresetn (aresetn),
+    .cycle   (cycle_now),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp)
+  );
+
+  dfe_tb_symbol_monitor u_monitor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle_now),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser)
+  );
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: cycle %0d: %s", cycle_now, message);
+    $finish;
+  endtask
+
+  // aclk comes from the same process as clk, so that both rise in the same time step.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle_now++;
+      clk = 1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    if (cycle_now > watchdog_cycle)
+      fail($sformatf("watchdog: still running at cycle %0d", watchdog_cycle));
+
+  function automatic logic [31:0] random_next();
+    random_state = {random_state[30:0], 1'b0} ^ (random_state[31] ? 32'h04C1_1DB7 : 32'h0);
+    return random_state;
+  endfunction
+
+  // sample stream, resets and case events, driven on the falling edge of clk
+  always @(negedge clk) begin
+    logic [31:0] noise;
+    noise = random_next();
+    s_axis_tvalid = 0;
+    if (!replaying) begin
+      s_axis_tdata = noise[15:0];
+      s_axis_tuser = noise[17:16];
+    end
+
+    while (replaying && next_event < event_count && next_event_cycle == cycle_now) begin
+      apply_event(timeline[next_event]);
+      next_event++;
+      if (next_event < event_count)
+        next_event_cycle += longint'(timeline[next_event][63:48]);
+    end
+
+    if (stream_on)
+      drive_stream();
+    if (burst.size() > 0 && burst[0] == cycle_now) begin
+      s_axis_tvalid = 1;
+      void'(burst.pop_front());
+    end
+
+    rst_n = !(cycle_now >= reset_start && cycle_now < reset_end);
+    aresetn = !(cycle_now >= channel_reset_start && cycle_now < channel_reset_end);
+  end
+
+  task automatic apply_event(input logic [63:0] word);
+    int kind;
+    int tag;
+    logic [11:0] address;
+    logic [31:0] data;
+    kind = int'(word[47:44]);
+    address = word[43:32];
+    data = word[31:0];
+    case (kind)
+      KIND_SAMPLE: begin
+        s_axis_tvalid = 1;
+        s_axis_tdata = data[15:0];
+        s_axis_tuser = data[17:16];
+      end
+      KIND_WRITE:
+        u_axi.push(1, address, data, 4'hF, 0, 0, CHECK_OKAY, tag);
+      KIND_READ:
+        u_axi.push(0, address, data, 4'hF, 0, 0, CHECK_DATA, tag);
+      KIND_READ_ANY:
+        u_axi.push(0, address, data, 4'hF, 0, 0, CHECK_OKAY, tag);
+      KIND_RESET: begin
+        reset_start = cycle_now;
+        reset_end = cycle_now + longint'(data);
+      end
+      KIND_CHANNEL_RESET: begin
+        channel_reset_start = cycle_now;
+        channel_reset_end = cycle_now + longint'(data);
+      end
+      KIND_END:
+        end_cycle = cycle_now + longint'(data);
+      default:
+        fail($sformatf("timeline event %0d has unknown kind %0d", next_event, kind));
+    endcase
+  endtask
+
+  // Samples near the 8-VSB levels, mostly 11 or 12 cycles apart, now and then one too soon (dropped) or a pause.
+  task automatic drive_stream();
+    logic [31:0] draw;
+    int level;
+    int spacing;
+    logic [9:0] value;
+    if (cycle_now >= next_regular) begin
+      draw = random_next();
+      level = 2 * int'(draw[2:0]) - 7;
+      value = 10'(level * 32 + int'(draw[6:3]) - 8);
+      s_axis_tvalid = 1;
+      s_axis_tdata = {draw[21:16], value};
+      s_axis_tuser = 2'b00;
+      if (offered % 400 == 7)
+        s_axis_tuser = 2'b01;
+      if (stream_field_sync && offered == 100)
+        s_axis_tuser = 2'b10;
+      offered++;
+      case (draw[12:8]) inside
+        [0:19]:  spacing = 11;
+        [20:27]: spacing = 12;
+        [28:30]: spacing = 13 + int'(draw[14:13]);
+        default: spacing = 40;
+      endcase
+      next_regular = cycle_now + spacing;
+      early_cycle = (stream_drops && draw[19:16] == 0) ? cycle_now + 1 + (int'(draw[25:22]) % 10) : -1;
+    end else if (cycle_now == early_cycle) begin
+      s_axis_tvalid = 1;
+    end
+  endtask
+
+  // AXI helpers
+  task automatic wait_operation(input int tag);
+    while (!u_axi.done[tag])
+      @(negedge clk);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                                input int order = 0);
+    int tag;
+    u_axi.push(1, address, data, strobe, order, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    if (u_axi.lost[tag])
+      fail($sformatf("write of 0x%03h lost", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int tag;
+    u_axi.push(0, address, 0, 4'hF, 0, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    if (u_axi.lost[tag])
+      fail($sformatf("read of 0x%03h lost", address));
+    data = u_axi.read_data[tag];
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle_now < target)
+      @(negedge clk);
+  endtask
+
+  // a falling edge of clk in the high half of aclk, so that the master starts at the next aclk edge
+  task automatic align_to_aclk();
+    @(negedge clk);
+    if (!aclk)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_axi_idle();
+    while (!u_axi.idle())
+      @(negedge clk);
+  endtask
+
+  // Resets at a drive point in the future: rst_n from start, aresetn from start + skew, each for length cycles.
+  task automatic schedule_resets(input bit datapath, input bit channel, input longint start, input int skew, input int length,
+                                 output longint release_cycle);
+    longint datapath_start;
+    longint channel_start;
+    datapath_start = start + (skew < 0 ? -skew : 0);
+    channel_start = start + (skew > 0 ? skew : 0);
+    release_cycle = start;
+    if (datapath) begin
+      reset_start = datapath_start;
+      reset_end = datapath_start + length;
+      release_cycle = reset_end;
+    end
+    if (channel) begin
+      channel_reset_start = channel_start;
+      channel_reset_end = channel_start + length;
+      if (channel_reset_end > release_cycle)
+        release_cycle = channel_reset_end;
+    end
+  endtask
+
+  task automatic pulse_resets(input bit datapath, input bit channel, input int skew, input string what);
+    longint release_cycle;
+    int tag;
+    logic [31:0] data;
+    align_to_aclk();
+    schedule_resets(datapath, channel, cycle_now + 1, skew, MIN_RESET, release_cycle);
+    wait_cycle(release_cycle);
+    u_axi.push(0, ID, 0, 4'hF, 0, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    data = u_axi.read_data[tag];
+    if (u_axi.lost[tag] || data[31:16] !== 16'hDFE0)
+      fail($sformatf("%s: the read started in the first cycle after the reset returned 0x%08h", what, data));
+  endtask
+
+  // register checks
+  task automatic check_identity();
+    logic [31:0] data;
+    read_register(ID, data);
+    clusters = int'(data[15:8]);
+    if (data[31:16] !== 16'hDFE0 || data[7:0] !== 8'h01 || clusters < 3 || clusters > 10)
+      fail($sformatf("ID reads 0x%08h", data));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    for (int index = 0; index < CHECKED; index++)
+      expect_register(CHECKED_ADDRESS[index], RESET_VALUE[index], what);
+    expect_register(STATUS, 0, what);
+    for (int cluster = 0; cluster < clusters; cluster++)
+      expect_register(FB_OFFSET + 12'(4 * cluster), 32'(48 + 64 * cluster), what);
+    expect_register(PRE_OFFSET, 32'hFFFF_FFD0, what);
+    expect_register(PRE_OFFSET + 12'h4, 32'hFFFF_FFE0, what);
+  endtask
+
+  task automatic set_test_values();
+    for (int index = 0; index < CHECKED - 1; index++)
+      write_register(CHECKED_ADDRESS[index], TEST_VALUE[index]);
+    write_register(FB_OFFSET + 12'h4, MOVE_REQUEST);
+  endtask
+
+  task automatic check_test_values(input string what, input logic [31:0] pending = TEST_VALUE[CHECKED - 1]);
+    for (int index = 0; index < CHECKED - 1; index++)
+      expect_register(CHECKED_ADDRESS[index], TEST_VALUE[index], what);
+    expect_register(PENDING, pending, what);
+  endtask
+
+  // main
+  initial begin
+    s_axis_tvalid = 0;
+    rst_n = 0;
+    aresetn = 0;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("test=%s", test_name));
+    if (case_name != "")
+      run_case();
+    else if (test_name == "reset_min")
+      run_reset_min();
+    else if (test_name == "reset_sweep_read")
+      run_reset_sweep(0);
+    else if (test_name == "reset_sweep_write")
+      run_reset_sweep(1);
+    else
+      fail("give +case=NAME or +test=reset_min, reset_sweep_read or reset_sweep_write");
+  end
+
+  // replay of a reference-model case
+  task automatic run_case();
+    string folder;
+    int file;
+    folder = {"tests/cases/", case_name, "/"};
+    file = $fopen({folder, "count.hex"}, "r");
+    if (file == 0) begin
+      fail({"no case ", folder});
+      return;
+    end
+    $fclose(file);
+    $readmemh({folder, "count.hex"}, counts);
+    event_count = int'(counts[0]);
+    u_monitor.expected_count = int'(counts[1]);
+    if (event_count < 1 || event_count > EVENTS || u_monitor.expected_count > u_monitor.SYMBOLS)
+      fail($sformatf("case %s has %0d events and %0d symbols", case_name, event_count, u_monitor.expected_count));
+    $readmemh({folder, "timeline.hex"}, timeline, 0, event_count - 1);
+    if (u_monitor.expected_count > 0)
+      $readmemh({folder, "expected.hex"}, u_monitor.expected, 0, u_monitor.expected_count - 1);
+
+    next_event_cycle = 0;
+    for (int index = 0; index < event_count; index++) begin
+      if (index > 0)
+        next_event_cycle += longint'(timeline[index][63:48]);
+      if (int'(timeline[index][47:44]) == KIND_END)
+        watchdog_cycle = next_event_cycle + longint'(timeline[index][31:0]) + 200;
+    end
+    if (int'(timeline[event_count - 1][47:44]) != KIND_END)
+      fail($sformatf("case %s does not end with an end event", case_name));
+    next_event_cycle = longint'(timeline[0][63:48]);
+    $display("case %s: %0d events, %0d symbols, %0d cycles", case_name, event_count, u_monitor.expected_count, watchdog_cycle - 200);
+
+    u_monitor.mode = u_monitor.MODE_CASE;
+    replaying = 1;
+    wait_cycle(-5);
+    u_monitor.checking = 1;
+    u_axi.checking = 1;
+    wait_cycle(0);
+
+    while (end_cycle < 0 || cycle_now < end_cycle)
+      @(negedge clk);
+    if (u_monitor.matched != u_monitor.expected_count)
+      fail($sformatf("%0d of %0d symbols came out", u_monitor.matched, u_monitor.expected_count));
+    if (!u_axi.idle())
+      fail("AXI transfers still running at the end");
+    $display("%0d symbols, %0d AXI transfers, %0d cycles", u_monitor.matched, u_axi.finished, cycle_now);
+    finish_run(case_name == "workload");
+  endtask
+
+  task automatic finish_run(input bit throughput);
+    if (u_monitor.latency >= 0)
+      $display("FIGURE latency_cycles %0d", u_monitor.latency);
+    else
+      $display("no symbol came out, so no latency figure");
+    if (throughput)
+      $display("FIGURE symbol_cycles %.2f", u_monitor.symbol_cycles());
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // own tests start from the shortest reset of both, then check registers, AXI and symbols from the samples offered
+  task automatic start_own_test(input longint watchdog);
+    watchdog_cycle = watchdog;
+    reset_end = START_CYCLE + MIN_RESET;
+    channel_reset_end = START_CYCLE + MIN_RESET;
+    u_monitor.mode = u_monitor.MODE_PREDICT;
+    wait_cycle(START_CYCLE + MIN_RESET);
+    u_monitor.checking = 1;
+    u_axi.checking = 1;
+    wait_cycle(0);
+    check_identity();
+  endtask
+
+  task automatic wait_symbols(input int count);
+    while (u_monitor.matched < count)
+      @(negedge clk);
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] data;
+    int tag;
+    longint release_cycle;
+    longint dropped_before;
+    start_own_test(WATCHDOG_RESET_MIN);
+    check_reset_values("after the first reset");
+    $display("registers at reset values after the first reset, %0d feedback clusters", clusters);
+
+    // idle readback and unmapped addresses
+    write_register(COEF_SELECT, 32'h0000_1012);
+    expect_register(COEF_DATA, 32'h0000_4000, "cursor tap 16 after reset");
+    write_register(COEF_SELECT, 32'h0000_0012);
+    expect_register(COEF_DATA, 0, "cursor tap 0 after reset");
+    write_register(COEF_SELECT, 32'h0000_1010);
+    expect_register(COEF_DATA, 0, "pre-echo tap 16");
+    write_register(COEF_SELECT, 32'h0000_0F19);
+    expect_register(COEF_DATA, 0, "unused target");
+    expect_register(12'h0FC, 0, "unmapped address");
+    if (clusters < 16)
+      expect_register(FB_OFFSET + 12'(4 * clusters), 0, "feedback offset beyond the last cluster");
+    write_register(ID, 32'h1234_5678);
+    write_register(12'h0F0, 32'hFFFF_FFFF);
+    expect_register(ID, {16'hDFE0, 8'(clusters), 8'h01}, "ID after a write");
+    expect_register(12'h0F0, 0, "unmapped address after a write");
+
+    // write strobes and field widths
+    write_register(MOVE_MIN, 32'h0000_0ABC, 4'b0001);
+    expect_register(MOVE_MIN, 32'h0000_00BC, "MOVE_MIN after a byte 0 write");
+    write_register(MOVE_MIN, 32'hFFFF_F5FF, 4'b0010, 1);
+    expect_register(MOVE_MIN, 32'h0000_05BC, "MOVE_MIN after a byte 1 write");
+    write_register(ERASE, 32'hFFFF_FFFF, 4'hF, 2);
+    expect_register(ERASE, 32'h0000_001F, "ERASE after writing ones");
+
+    // move requests and status
+    set_test_values();
+    check_test_values("after the test values were written");
+    write_register(FB_OFFSET + 12'h8, 32'd10);
+    write_register(PRE_OFFSET, 32'hFFFF_FF00);
+    expect_register(PENDING, 32'h0001_0006, "PENDING after three requests");
+    expect_register(STATUS, 32'h0000_0006, "STATUS after a clamped request");
+    expect_register(STATUS, 32'h0000_0002, "STATUS read again");
+    expect_register(FB_OFFSET + 12'h4, 32'd112, "live offset of feedback cluster 1 with a request pending");
+
+    // stream with drops, a field sync too early to take, and segment syncs
+    stream_drops = 1;
+    stream_field_sync = 1;
+    next_regular = cycle_now + 5;
+    stream_on = 1;
+    wait_cycles(300);
+    write_register(COEF_SELECT, 32'h0000_1012);
+    expect_register(COEF_DATA, 32'h0000_4000, "cursor tap 16 while the look-ahead fills");
+    write_register(COEF_SELECT, TEST_VALUE[5]);
+    wait_symbols(40);
+    stream_drops = 0;
+    wait_cycles(30);
+    expect_register(DROPPED, 32'(u_monitor.dropped), "DROPPED");
+    expect_register(DROPPED, 0, "DROPPED read again");
+    expect_register(SYNC_IGNORED, 1, "SYNC_IGNORED");
+    expect_register(SYNC_IGNORED, 0, "SYNC_IGNORED read again");
+    $display("%0d symbols, %0d samples dropped, latency %0d", u_monitor.matched, u_monitor.dropped, u_monitor.latency);
+
+    // aresetn alone in mid-stream, once idle and once with a read in flight
+    wait_cycles(7);
+    pulse_resets(0, 1, 0, "aresetn alone");
+    check_test_values("after aresetn alone", 32'h0001_0006);
+    u_axi.push(0, MOVE_MIN, 0, 4'hF, 0, 2, CHECK_NONE, tag);
+    wait_cycles(6);
+    pulse_resets(0, 1, 0, "aresetn during a read");
+    wait_operation(tag);
+    check_test_values("after aresetn during a read", 32'h0001_0006);
+    wait_symbols(u_monitor.matched + 30);
+    $display("aresetn alone: %0d symbols, latency %0d", u_monitor.matched, u_monitor.latency);
+
+    // rst_n alone in mid-stream, with a write in flight
+    u_axi.push(1, ERASE, 32'h11, 4'hF, 0, 0, CHECK_NONE, tag);
+    while (u_axi.address_cycle[tag] < 0)
+      @(negedge clk);
+    pulse_resets(1, 0, 0, "rst_n alone");
+    wait_operation(tag);
+    if (u_axi.lost[tag] || (u_axi.response[tag] !== OKAY && u_axi.response[tag] !== SLVERR))
+      fail("the write cut by rst_n was not answered OKAY or SLVERR");
+    check_reset_values("after rst_n alone");
+    $display("rst_n alone: write answered %0d, registers at reset values", u_axi.response[tag]);
+
+    // both, in either order
+    set_test_values();
+    pulse_resets(1, 1, 0, "both resets together");
+    check_reset_values("after both resets together");
+    set_test_values();
+    pulse_resets(1, 1, 3, "rst_n, then aresetn");
+    check_reset_values("after rst_n, then aresetn");
+    set_test_values();
+    pulse_resets(1, 1, -5, "aresetn, then rst_n");
+    check_reset_values("after aresetn, then rst_n");
+    $display("both resets in three orders: registers at reset values");
+
+    // Samples at the first two edges after rst_n rises are ignored, the third is taken and the fourth dropped.
+    stream_on = 0;
+    wait_cycles(20);
+    expect_register(DROPPED, 0, "DROPPED before the release test");
+    dropped_before = u_monitor.dropped;
+    align_to_aclk();
+    schedule_resets(1, 0, cycle_now + 1, 0, MIN_RESET, release_cycle);
+    for (longint offset = -1; offset <= 3; offset++)
+      burst.push_back(release_cycle + offset);
+    wait_cycle(release_cycle + 20);
+    if (u_monitor.dropped - dropped_before != 1 || u_monitor.accepted != 1)
+      fail("prediction of the samples around the release of rst_n");
+    expect_register(DROPPED, 1, "DROPPED after samples at the release of rst_n");
+    $display("samples at the release of rst_n: taken from the third edge on");
+
+    wait_cycles(40);
+    $display("%0d cycles", cycle_now);
+    finish_run(0);
+  endtask
+
+  // A reset pulse at every clk cycle from the address handshake of one transfer until its response.
+  task automatic run_reset_sweep(input bit write);
+    string transfer = write ? "write" : "read";
+    int first_offset;
+    int last_offset;
+    int iterations;
+    int kinds [3] = '{2, 1, 3};
+    start_own_test(WATCHDOG_SWEEP);
+    stream_drops = 1;
+    next_regular = cycle_now + 3;
+    stream_on = 1;
+
+    probe_transfer(write, first_offset, last_offset);
+    $display("%s: address taken %0d, response taken %0d cycles after the request", transfer, first_offset, last_offset);
+    first_offset -= 2;
+    last_offset += 1;
+
+    iterations = 0;
+    foreach (kinds[index]) begin
+      if (kinds[index] == 1) begin
+        wait_symbols(30);
+        $display("aresetn sweep done, %0d symbols, latency %0d", u_monitor.matched, u_monitor.latency);
+      end
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        sweep_once(write, kinds[index], offset, offset % 3);
+        iterations++;
+      end
+    end
+    $display("%0d resets swept over a %s, %0d cycles: %0d answered before the reset, %0d cut by rst_n, %0d lost, %0d taken after",
+             iterations, transfer, cycle_now, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    stream_on = 0;
+    wait_cycles(40);
+    $display("%0d cycles", cycle_now);
+    finish_run(0);
+  endtask
+
+  task automatic probe_transfer(input bit write, output int first_offset, output int last_offset);
+    longint launch;
+    int tag;
+    first_offset = 1 << 30;
+    last_offset = 0;
+    set_test_values();
+    for (int order = 0; order < (write ? 3 : 1); order++) begin
+      wait_axi_idle();
+      align_to_aclk();
+      launch = cycle_now;
+      u_axi.push(write, MU_FB, write ? SWEEP_VALUE : TEST_VALUE[2], 4'hF, order, 3, CHECK_DATA, tag);
+      wait_operation(tag);
+      if (u_axi.lost[tag])
+        fail("probe transfer lost");
+      if (int'(u_axi.address_cycle[tag] - launch) < first_offset)
+        first_offset = int'(u_axi.address_cycle[tag] - launch);
+      if (int'(u_axi.response_cycle[tag] - launch) > last_offset)
+        last_offset = int'(u_axi.response_cycle[tag] - launch);
+    end
+    write_register(MU_FB, TEST_VALUE[2]);
+    registers_ready = 1;
+  endtask
+
+  // kind: 1 rst_n, 2 aresetn, 3 both
+  task automatic sweep_once(input bit write, input int kind, input int offset, input int order);
+    bit datapath;
+    bit channel;
+    int skew;
+    longint launch;
+    longint release_cycle;
+    longint first_reset;
+    int tag;
+    int check_tag;
+    bit cleared;
+    bit ambiguous;
+    logic [31:0] after;
+    logic [31:0] data;
+    string what;
+    string transfer = write ? "write" : "read";
+    string reset_name = kind == 1 ? "rst_n" : kind == 2 ? "aresetn" : "both";
+    datapath = kind != 2;
+    channel = kind != 1;
+    case (offset % 5)
+      0: skew = 0;
+      1: skew = 1;
+      2: skew = -1;
+      3: skew = 3;
+      default: skew = -5;
+    endcase
+    if (kind != 3)
+      skew = 0;
+    what = $sformatf("%s reset %0d cycles into a %s (skew %0d, order %0d)", reset_name, offset, transfer, skew, order);
+
+    if (!registers_ready)
+      set_test_values();
+    else if (write)
+      write_register(MU_FB, TEST_VALUE[2]);
+    registers_ready = !datapath;
+
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    schedule_resets(datapath, channel, launch + offset, skew, MIN_RESET, release_cycle);
+    first_reset = launch + offset;
+    u_axi.push(write, MU_FB, write ? SWEEP_VALUE : 0, 4'hF, write ? order : 0, 3, CHECK_NONE, tag);
+    wait_cycle(release_cycle);
+    u_axi.push(0, MU_FB, 0, 4'hF, 0, 0, CHECK_NONE, check_tag);
+    wait_operation(tag);
+    wait_operation(check_tag);
+
+    // what the swept transfer may have done
+    cleared = datapath;
+    ambiguous = 0;
+    after = write ? SWEEP_VALUE : TEST_VALUE[2];
+    if (u_axi.lost[tag]) begin
+      outcomes[2]++;
+      if (!channel)
+        fail({what, ": transfer lost without aresetn"});
+      ambiguous = write && !datapath;
+      after = TEST_VALUE[2];
+    end else if (u_axi.response_cycle[tag] <= first_reset) begin
+      outcomes[0]++;
+      if (u_axi.response[tag] !== OKAY)
+        fail({what, ": transfer answered before the reset was not OKAY"});
+      if (!write && u_axi.read_data[tag] !== TEST_VALUE[2])
+        fail($sformatf("%s: read returned 0x%08h before the reset", what, u_axi.read_data[tag]));
+    end else if (datapath && u_axi.address_cycle[tag] <= reset_start) begin
+      outcomes[1]++;
+      if (u_axi.response[tag] !== OKAY && u_axi.response[tag] !== SLVERR)
+        fail({what, ": transfer cut by rst_n not answered OKAY or SLVERR"});
+      if (!write && u_axi.response[tag] === OKAY && u_axi.read_data[tag] !== TEST_VALUE[2])
+        fail($sformatf("%s: read cut by rst_n returned 0x%08h with OKAY", what, u_axi.read_data[tag]));
+    end else begin
+      outcomes[3]++;
+      if (u_axi.response[tag] !== OKAY)
+        fail({what, ": transfer taken after the reset was not OKAY"});
+      cleared = 0;
+      if (!write && u_axi.read_data[tag] !== (datapath ? RESET_VALUE[2] : TEST_VALUE[2]))
+        fail($sformatf("%s: read taken after the reset returned 0x%08h", what, u_axi.read_data[tag]));
+    end
+    if (!write || cleared)
+      after = datapath ? RESET_VALUE[2] : TEST_VALUE[2];
+    if (write && !cleared && !u_axi.lost[tag])
+      after = SWEEP_VALUE;
+
+    // the read that started in the first cycle after the reset
+    if (u_axi.lost[check_tag] || u_axi.response[check_tag] !== OKAY)
+      fail({what, ": the read started after the reset was not answered OKAY"});
+    data = u_axi.read_data[check_tag];
+    if (!(data === after || (ambiguous && data === SWEEP_VALUE)))
+      fail($sformatf("%s: MU_FB reads 0x%08h after the reset, expected 0x%08h", what, data, after));
+
+    expect_register(MOVE_MIN, datapath ? RESET_VALUE[4] : TEST_VALUE[4], what);
+    expect_register(COEF_SELECT, datapath ? RESET_VALUE[5] : TEST_VALUE[5], what);
+    expect_register(PENDING, datapath ? RESET_VALUE[6] : TEST_VALUE[6], what);
+  endtask
+
+endmodule

@@ -1,0 +1,331 @@
+`timescale 1ns / 1ps
+
+// AXI4-Lite master of the testbench, one transfer at a time, with checks on the slave's side of the handshakes
+module dfe_tb_axi_master (
+  input  logic        clk,
+  input  logic        aclk,
+  input  logic        rst_n,
+  input  logic        aresetn,
+  input  longint      cycle,
+
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [11:0] awaddr,
+  output logic        wvalid,
+  input  logic        wready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  input  logic        bvalid,
+  output logic        bready,
+  input  logic [1:0]  bresp,
+  output logic        arvalid,
+  input  logic        arready,
+  output logic [11:0] araddr,
+  input  logic        rvalid,
+  output logic        rready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp
+);
+
+  localparam int OPERATIONS = 65536;
+  localparam int ORDER_ADDRESS_FIRST = 1;
+  localparam int ORDER_DATA_FIRST = 2;
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OKAY = 1;
+  localparam int CHECK_DATA = 2;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [11:0] COEF_DATA = 12'h104;
+  localparam int RESPONSE_LIMIT = 10;
+  localparam int COEF_RESPONSE_LIMIT = 400;
+  localparam int OPERATION_LIMIT = 4000;
+
+  // operations, by tag
+  bit          op_write [OPERATIONS];
+  logic [11:0] op_address [OPERATIONS];
+  logic [31:0] op_data [OPERATIONS];
+  logic [3:0]  op_strobe [OPERATIONS];
+  int          op_order [OPERATIONS];
+  int          op_ready_delay [OPERATIONS];
+  int          op_check [OPERATIONS];
+
+  // results, by tag
+  bit          done [OPERATIONS];
+  bit          lost [OPERATIONS];
+  bit          cut [OPERATIONS];
+  logic [1:0]  response [OPERATIONS];
+  logic [31:0] read_data [OPERATIONS];
+  longint      address_cycle [OPERATIONS];
+  longint      response_cycle [OPERATIONS];
+
+  int          waiting [$];
+  int          issued = 0;
+  int          finished = 0;
+  bit          checking = 0;
+  bit          stopped = 0;
+
+  int          current = -1;
+  bit          address_done;
+  bit          data_done;
+  longint      last_handshake_cycle;
+  longint      start_cycle;
+  int          response_edges;
+  bit          response_seen;
+  int          ready_count;
+  longint      reset_fall_cycle = -1;
+  longint      channel_reset_cycle = -1;
+  longint      current_reset_mark;
+
+  logic        next_awvalid = 0;
+  logic        next_wvalid = 0;
+  logic        next_arvalid = 0;
+  logic        next_bready = 0;
+  logic        next_rready = 0;
+  logic [11:0] next_awaddr = 0;
+  logic [31:0] next_wdata = 0;
+  logic [3:0]  next_wstrb = 0;
+  logic [11:0] next_araddr = 0;
+  logic [31:0] noise = 32'h1234_5678;
+
+  logic        last_bvalid = 0;
+  logic        last_bready = 0;
+  logic [1:0]  last_bresp = 0;
+  logic        last_rvalid = 0;
+  logic        last_rready = 0;
+  logic [1:0]  last_rresp = 0;
+  logic [31:0] last_rdata = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: AXI master, cycle %0d: %s", cycle, message);
+    $finish;
+  endtask
+
+  task automatic push(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                      input int order, input int ready_delay, input int check, output int tag);
+    if (issued >= OPERATIONS)
+      fail("too many operations");
+    tag = issued;
+    op_write[tag] = write;
+    op_address[tag] = address;
+    op_data[tag] = data;
+    op_strobe[tag] = strobe;
+    op_order[tag] = order;
+    op_ready_delay[tag] = ready_delay;
+    op_check[tag] = check;
+    done[tag] = 0;
+    lost[tag] = 0;
+    cut[tag] = 0;
+    response[tag] = 2'bxx;
+    read_data[tag] = 0;
+    address_cycle[tag] = -1;
+    response_cycle[tag] = -1;
+    waiting.push_back(tag);
+    issued++;
+  endtask
+
+  function automatic bit idle();
+    return current < 0 && waiting.size() == 0;
+  endfunction
+
+  // rst_n falls at a drive point, between two edges
+  always @(negedge rst_n)
+    reset_fall_cycle = cycle;
+
+  task automatic clear_drive();
+    next_awvalid = 0;
+    next_wvalid = 0;
+    next_arvalid = 0;
+    next_bready = 0;
+    next_rready = 0;
+  endtask
+
+  task automatic start(input int tag);
+    bit ready_now;
+    current = tag;
+    address_done = 0;
+    data_done = 0;
+    response_seen = 0;
+    response_edges = 0;
+    ready_count = 0;
+    start_cycle = cycle;
+    current_reset_mark = reset_fall_cycle;
+    ready_now = op_ready_delay[tag] == 0;
+    next_awaddr = op_address[tag];
+    next_wdata = op_data[tag];
+    next_wstrb = op_strobe[tag];
+    next_araddr = op_address[tag];
+    if (op_write[tag]) begin
+      next_awvalid = op_order[tag] != ORDER_DATA_FIRST;
+      next_wvalid = op_order[tag] != ORDER_ADDRESS_FIRST;
+      next_bready = ready_now;
+    end else begin
+      next_arvalid = 1;
+      next_rready = ready_now;
+    end
+  endtask
+
+  task automatic finish_current(input logic [1:0] code, input logic [31:0] data);
+    int tag = current;
+    bit hit;
+    response[tag] = code;
+    read_data[tag] = data;
+    response_cycle[tag] = cycle;
+    hit = reset_fall_cycle >= address_cycle[tag] && address_cycle[tag] >= 0;
+    cut[tag] = hit;
+    done[tag] = 1;
+    finished++;
+    current = -1;
+    clear_drive();
+    if (op_check[tag] != CHECK_NONE && !hit && code != OKAY)
+      fail($sformatf("%s of 0x%03h answered %0d, expected OKAY", op_write[tag] ? "write" : "read", op_address[tag], code));
+    if (!op_write[tag] && op_check[tag] == CHECK_DATA && !hit && data !== op_data[tag])
+      fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h", op_address[tag], data, op_data[tag]));
+  endtask
+
+  // Handshakes are judged on the values before the edge, which the pins hold since the last drive point.
+  always @(posedge aclk or negedge aresetn) begin
+    if (!aresetn) begin
+      if (current >= 0) begin
+        lost[current] = 1;
+        done[current] = 1;
+        finished++;
+        current = -1;
+      end
+      clear_drive();
+      channel_reset_cycle = cycle;
+      last_bvalid = 0;
+      last_rvalid = 0;
+    end else begin
+      bit aw_handshake;
+      bit w_handshake;
+      bit b_handshake;
+      bit ar_handshake;
+      bit r_handshake;
+      aw_handshake = awvalid && awready;
+      w_handshake = wvalid && wready;
+      b_handshake = bvalid && bready;
+      ar_handshake = arvalid && arready;
+      r_handshake = rvalid && rready;
+
+      if (checking)
+        check_slave();
+
+      last_bvalid = bvalid;
+      last_bready = bready;
+      last_bresp = bresp;
+      last_rvalid = rvalid;
+      last_rready = rready;
+      last_rresp = rresp;
+      last_rdata = rdata;
+
+      if (current >= 0 && op_write[current]) begin
+        if (aw_handshake) begin
+          address_done = 1;
+          address_cycle[current] = cycle;
+          next_awvalid = 0;
+          last_handshake_cycle = cycle;
+          if (op_order[current] == ORDER_ADDRESS_FIRST)
+            next_wvalid = 1;
+        end
+        if (w_handshake) begin
+          data_done = 1;
+          next_wvalid = 0;
+          last_handshake_cycle = cycle;
+          if (op_order[current] == ORDER_DATA_FIRST)
+            next_awvalid = 1;
+        end
+        if (bvalid) begin
+          if (!(address_done && data_done) || (aw_handshake || w_handshake))
+            fail("bvalid before both write channels were taken");
+          watch_response();
+        end
+        if (b_handshake)
+          finish_current(bresp, 0);
+      end else if (current >= 0) begin
+        if (ar_handshake) begin
+          address_done = 1;
+          address_cycle[current] = cycle;
+          next_arvalid = 0;
+          last_handshake_cycle = cycle;
+        end
+        if (rvalid) begin
+          if (!address_done || ar_handshake)
+            fail("rvalid before the read address was taken");
+          watch_response();
+        end
+        if (r_handshake)
+          finish_current(rresp, rdata);
+      end else if (checking && (bvalid || rvalid)) begin
+        fail($sformatf("response with no transfer outstanding (bvalid %b, rvalid %b)", bvalid, rvalid));
+      end
+
+      if (current >= 0 && cycle - start_cycle > 2 * OPERATION_LIMIT)
+        fail($sformatf("%s of 0x%03h not answered after %0d aclk cycles",
+                       op_write[current] ? "write" : "read", op_address[current], OPERATION_LIMIT));
+
+      if (current < 0 && waiting.size() > 0)
+        start(waiting.pop_front());
+    end
+  end
+
+  task automatic watch_response();
+    int limit;
+    if (!response_seen) begin
+      response_seen = 1;
+      limit = (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2]) ? COEF_RESPONSE_LIMIT : RESPONSE_LIMIT;
+      if (reset_fall_cycle == current_reset_mark && (cycle - last_handshake_cycle) / 2 > limit)
+        fail($sformatf("response to 0x%03h came %0d aclk cycles after the last handshake, limit %0d",
+                       op_address[current], (cycle - last_handshake_cycle) / 2, limit));
+    end
+    if (op_ready_delay[current] > 0) begin
+      ready_count++;
+      if (ready_count >= op_ready_delay[current]) begin
+        next_bready = op_write[current];
+        next_rready = !op_write[current];
+      end
+    end
+  endtask
+
+  task automatic check_slave();
+    if ($isunknown({awready, wready, arready, bvalid, rvalid}))
+      fail("unknown value on a ready or valid");
+    if (!rst_n && (awready || arready))
+      fail($sformatf("awready %b, arready %b while rst_n is asserted (fell in cycle %0d)", awready, arready, reset_fall_cycle));
+    if (bvalid && bresp != OKAY && bresp != SLVERR)
+      fail($sformatf("illegal bresp %b", bresp));
+    if (rvalid && rresp != OKAY && rresp != SLVERR)
+      fail($sformatf("illegal rresp %b", rresp));
+    if (last_bvalid && !last_bready && channel_reset_cycle < cycle - 2 && (!bvalid || bresp !== last_bresp))
+      fail("bvalid or bresp changed before bready");
+    if (last_rvalid && !last_rready && channel_reset_cycle < cycle - 2 && (!rvalid || rresp !== last_rresp || rdata !== last_rdata))
+      fail("rvalid, rresp or rdata changed before rready");
+  endtask
+
+  // channels are driven between edges, on the falling edge of clk within the high half of aclk
+  always @(negedge clk or negedge aresetn) begin
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    if (!aresetn) begin
+      awvalid = 0;
+      wvalid = 0;
+      arvalid = 0;
+      bready = 0;
+      rready = 0;
+    end else if (aclk) begin
+      awvalid = next_awvalid;
+      wvalid = next_wvalid;
+      arvalid = next_arvalid;
+      bready = next_bready;
+      rready = next_rready;
+      awaddr = next_awvalid ? next_awaddr : noise[11:0];
+      wdata = next_wvalid ? next_wdata : noise;
+      wstrb = next_wvalid ? next_wstrb : noise[7:4];
+      araddr = next_arvalid ? next_araddr : noise[23:12];
+    end
+  end
+
+  // while aresetn is asserted the slave must hold every ready and valid low
+  always @(posedge aclk)
+    if (checking && !aresetn && (awready || wready || arready || bvalid || rvalid))
+      fail("a ready or valid is high while aresetn is asserted");
+
+endmodule
