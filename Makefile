@@ -1,0 +1,73 @@
+# Queanbeyan-DFE
+
+include tools/tools.mk
+
+CLUSTERS ?= 3
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+DESIGN_BUILD := build/dfe
+SDC_FILE := constraints/func.sdc
+export CLUSTERS THREADS DESIGN_BUILD SDC_FILE PDK_ROOT FLOW_HOME
+
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
+  $(filter-out rtl/dfe.sv $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv))) rtl/dfe.sv
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail
+FLOW_COMMON := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/export.tcl,$(wildcard flow/*.tcl))
+LAST_NETLIST := $(DESIGN_BUILD)/6_detail_place.v
+
+.PHONY: all synth floorplan place equivalence clean FORCE
+all: place
+
+# A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
+# of both is kept beside the target, so dates do not matter and a fresh checkout with an older build/ redoes
+# nothing that is still the same. Arguments: target, input files, settings, command.
+define when_changed
+	@mkdir -p $(dir $(1)); \
+	sum=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ -e $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1)"; \
+	  rm -f $(1).sha256; \
+	  $(4) > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }; \
+	  echo "$$sum" > $(1).sha256; \
+	fi
+endef
+
+# Synthesis
+synth: $(DESIGN_BUILD)/synth.v
+
+$(DESIGN_BUILD)/synth.v: FORCE
+	$(call when_changed,$@,$(RTL_FILES) tools/synthesis.tcl tools/tools.mk $(CONSTRAINTS),CLUSTERS=$(CLUSTERS) PDK_ROOT=$(PDK_ROOT),\
+	  RTL_FILES="$(RTL_FILES)" $(SYNTHESIS))
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(DESIGN_BUILD)/$(1): $(DESIGN_BUILD)/$(2) FORCE
+	$$(call when_changed,$$@,$(DESIGN_BUILD)/$(2) flow/$(3).tcl $$(FLOW_COMMON) tools/tools.mk $$(CONSTRAINTS),\
+	  CLUSTERS=$$(CLUSTERS) THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
+	  STAGE_INPUT=$(DESIGN_BUILD)/$(2) STAGE_OUTPUT=$$@ $$(LAYOUT) flow/$(3).tcl)
+endef
+
+$(eval $(call layout_stage,1_floorplan.odb,synth.v,floorplan))
+$(eval $(call layout_stage,2_power_grid.odb,1_floorplan.odb,power_grid))
+$(eval $(call layout_stage,3_scan.odb,2_power_grid.odb,scan_insert))
+$(eval $(call layout_stage,4_global_place.odb,3_scan.odb,place_global))
+$(eval $(call layout_stage,5_scan_stitch.odb,4_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,6_detail_place.odb,5_scan_stitch.odb,place_detail))
+$(eval $(call layout_stage,6_detail_place.def,6_detail_place.odb,export))
+
+floorplan: $(DESIGN_BUILD)/2_power_grid.odb
+
+place: $(DESIGN_BUILD)/6_detail_place.def
+
+# Equivalence of the last netlist with the RTL
+equivalence: $(DESIGN_BUILD)/6_detail_place.def
+	$(EQUIVALENCE) $(LAST_NETLIST) $(DESIGN_BUILD)/equivalence $(DESIGN_BUILD)/synth_stages $(RTL_FILES)
+
+clean:
+	rm -rf $(DESIGN_BUILD)
+
+FORCE:
