@@ -168,10 +168,16 @@ stages of the slower clock and one cycle to clear, with a cycle of margin.
 Both resets may be asserted at the same time in any order.
 
 While ``rst_n`` is asserted, and until its release has passed the
-synchronizers, the block takes no sample, ``m_axis_tvalid`` is low and the
-AXI4-Lite slave accepts no new address (``awready`` and ``arready`` low).
-A transfer that the slave had already accepted when ``rst_n`` was asserted
-completes with ``SLVERR``. A write completed in this way may or may not
+synchronizers, the block takes no sample and ``m_axis_tvalid`` is low. The
+AXI4-Lite slave sees ``rst_n`` through two ``aclk`` stages, because its
+ready and valid outputs must change only on ``aclk`` edges. It may still
+take an address at the first two rising edges of ``aclk`` after ``rst_n``
+falls; from then on ``awready`` and ``arready`` are low until the release
+has passed the synchronizers. A transfer that the slave had accepted when
+``rst_n`` was asserted completes with ``SLVERR``. So does a write whose
+data the slave had taken before ``rst_n`` and whose address comes later:
+its data is dropped and the response comes once the address is taken.
+A write completed with ``SLVERR`` may or may not
 have reached its register before the reset, but the reset then clears the
 register anyway, so after the reset every register holds its reset value.
 A response that was already valid stays valid until the master takes it.
@@ -271,7 +277,7 @@ where the table says otherwise.
      - RO
      - 0000_0000
      - ``[15:0]`` moves committed, saturating; ``[20:16]`` target of the
-       last move (below); clears on read
+       last move (below); the whole register clears on read
    * - 0x028
      - ``PENDING``
      - RO
@@ -314,7 +320,11 @@ Move requests
 
 A write to ``FB_OFFSET[f]`` or ``PRE_OFFSET[p]`` does not move the window.
 It stores a pending request for that cluster, clamped into the cluster's
-range (setting ``STATUS[2]`` if it had to clamp), and returns ``OKAY``. A
+range (setting ``STATUS[2]`` if it had to clamp), and returns ``OKAY``.
+Bytes that ``WSTRB`` leaves out are taken from the live offset, and every
+write to the register makes a request, even with ``WSTRB`` zero.
+``CONTROL[2]`` and ``MOVE_MIN`` are read when sample ``k_c - 1`` is
+accepted. A
 later write to the same cluster before the commit replaces the request.
 Each cluster has its own pending request, so requests for different
 clusters never displace each other.
@@ -361,13 +371,19 @@ Order between requests
 
    * - requests that meet
      - outcome
-   * - AXI write of ``MU_FF``, ``MU_FB``, ``ERASE`` or ``CONTROL`` and a
-       symbol in its lane cycles
+   * - AXI write of ``ERASE`` or ``CONTROL`` and a symbol in its lane
+       cycles
      - the new value applies from a symbol boundary; a symbol never sees
        half of an update. Which symbol is first to use it is free
+   * - AXI write of ``MU_FF`` or ``MU_FB`` and the symbols in flight
+     - the new step size scales the errors of symbols sliced after the
+       write reaches the ``clk`` domain; the two updates already in flight
+       keep the old one
    * - AXI offset write and a commit point
-     - a request that reaches the ``clk`` domain before the commit takes
-       part in it; otherwise it waits for the next commit point
+     - the move is fixed when sample ``k_c - 1`` is accepted, so that the
+       history and delay line can prepare the refill. A request that
+       reaches the ``clk`` domain before then takes part in the commit;
+       a later one waits for the next commit point
    * - two offset writes to one cluster
      - the later one replaces the earlier
    * - offset writes to several clusters

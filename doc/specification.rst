@@ -111,8 +111,10 @@ For each symbol ``n``, in this order:
 
    where ``D(i+2)`` is the feedback datum of window entry ``i + 2``. A
    cluster that is being refilled after a move (below) takes no update.
-   ``MU_FF``, ``MU_FB``, ``ERASE`` and ``CONTROL`` are read once for the
-   whole symbol.
+   ``ERASE`` and ``CONTROL`` are read once for the whole symbol. ``MU_FF``
+   and ``MU_FB`` scale each error when its symbol is sliced, so the update
+   for symbol ``n`` uses the step sizes that were set when symbol ``n - 2``
+   was sliced.
 
 2. Filter with the updated coefficients:
 
@@ -130,7 +132,7 @@ For each symbol ``n``, in this order:
 5. Reliability: the distance from ``s`` to the nearest threshold,
    ``r = min(31, min over thresholds t of |s - t|)``.
 
-6. Error: ``e(n) = 32 L - s(n)``, which lies within -288 to +287.
+6. Error: ``e(n) = 32 L - s(n)``, which lies within -287 to +288.
 
 7. The decision ``d(n) = (q, r)`` enters the history.
 
@@ -194,12 +196,13 @@ The commit point of a taken field sync is accepted sample
 move (interface, Move requests). The automatic move is decided from the
 estimate and the offsets that are live just before the commit:
 
-1. A lag is covered when it lies inside the cursor window (-16 to +47) or
-   inside the window of any pre-echo or feedback cluster.
+1. A lag is covered when it is the lag of a tap of the cursor cluster
+   (-16 to +47) or of any pre-echo or feedback cluster (``F`` to
+   ``F + T - 1`` for a cluster of ``T`` taps with first lag ``F``).
 2. Among the uncovered lags from -1,024 to -17 and from +48 to +4,095,
    take the lag ``l*`` with the largest ``M``; on a tie the lowest lag.
    If ``M(l*)`` is below ``MOVE_MIN`` there is no move.
-3. The strength of a cluster is the largest ``M`` inside its window.
+3. The strength of a cluster is the largest ``M`` over its taps' lags.
    If ``l* >= 48``, the candidate is the feedback cluster of least
    strength (on a tie the lowest number), with new first lag
    ``clamp(l* - 8, 48, 4032)``. If ``l* <= -17``, it is the pre-echo
@@ -295,10 +298,11 @@ macro's pins, because clock to ``DOUT`` at the slow corner is 5.3 to
 6.6 ns of the 7.76 ns that a cycle leaves after uncertainty.
 
 The delay line and history reads for the windows happen in spare cycles
-of each slot. After a move the moved window is refilled from the new
-offset in the spare cycles of the next three symbols: 33 history words
-for a feedback window (66 entries) and 7 delay-line words for a pre-echo
-window (18 entries).
+of each slot. The move of a field is fixed when sample ``k_c - 1`` is
+accepted, so the heads of the moved window are read at the new offset from
+then on, and its older entries are refilled in spare cycles up to the
+shift of symbol ``n_c + 3``: 31 history words for a feedback window, and
+four samples a slot over three slots for a pre-echo window.
 
 Clocks and resets
 -----------------

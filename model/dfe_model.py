@@ -164,6 +164,9 @@ class Equalizer:
         self.index = np.zeros(PAD + self.capacity, dtype=np.int64)
         self.reliability = np.zeros(PAD + self.capacity, dtype=np.int64)
         self.error = np.zeros(self.capacity, dtype=np.int64)
+        # step sizes scale each error when its symbol is sliced
+        self.error_mu_ff = np.zeros(self.capacity, dtype=np.int64)
+        self.error_mu_fb = np.zeros(self.capacity, dtype=np.int64)
 
         self.cursor = np.zeros(CURSOR_TAPS, dtype=np.int64)
         self.cursor[-CURSOR_FIRST] = UNITY
@@ -204,6 +207,8 @@ class Equalizer:
             self.index = np.concatenate([self.index, np.zeros(extra, dtype=np.int64)])
             self.reliability = np.concatenate([self.reliability, np.zeros(extra, dtype=np.int64)])
             self.error = np.concatenate([self.error, np.zeros(extra, dtype=np.int64)])
+            self.error_mu_ff = np.concatenate([self.error_mu_ff, np.zeros(extra, dtype=np.int64)])
+            self.error_mu_fb = np.concatenate([self.error_mu_fb, np.zeros(extra, dtype=np.int64)])
             self.capacity += extra
 
     # registers
@@ -390,6 +395,8 @@ class Equalizer:
         control = self.control
         erase = self.erase
         error = int(self.error[n - 2]) if n >= 2 else 0
+        mu_ff = int(self.error_mu_ff[n - 2]) if n >= 2 else 0
+        mu_fb = int(self.error_mu_fb[n - 2]) if n >= 2 else 0
         total = 0
 
         forward = [(CURSOR_TARGET, self.cursor, CURSOR_FIRST)]
@@ -403,7 +410,7 @@ class Equalizer:
             window = self.samples[PAD + n - first - taps - 1:PAD + n - first + 1][::-1].copy()
             window[valid:] = 0
             if control & 1 and error:
-                step = (self.mu_ff * error * window[2:] + 8192) >> 14
+                step = (mu_ff * error * window[2:] + 8192) >> 14
                 coefficients[:] = saturate(coefficients + step, 16)
             total += int(np.dot(coefficients, window[:taps]))
 
@@ -419,7 +426,7 @@ class Equalizer:
                 active[f] = False
             datum[f, valid:] = 0
         if control & 2 and error:
-            step = (self.mu_fb * error * datum[:, 2:] + 512) >> 10
+            step = (mu_fb * error * datum[:, 2:] + 512) >> 10
             updated = saturate(self.feedback + step, 16)
             self.feedback[active] = updated[active]
         total += 32 * int(np.sum(self.feedback[active] * datum[active, :FEEDBACK_TAPS]))
@@ -428,6 +435,8 @@ class Equalizer:
         index, level, reliability = slice_symbol(soft)
         error = 32 * level - soft
         self.error[n] = error
+        self.error_mu_ff[n] = self.mu_ff
+        self.error_mu_fb[n] = self.mu_fb
         self.index[PAD + n] = index
         self.reliability[PAD + n] = reliability
         word = (soft & 0x3FF) | (index << 10) | ((reliability >> 2) << 13)
