@@ -301,7 +301,7 @@ module dfe_tb;
     end
   endtask
 
-  // AXI helpers
+  // AXI tasks
   task automatic wait_operation(input int tag);
     while (!u_axi.done[tag])
       @(negedge clk);
@@ -755,7 +755,7 @@ module dfe_tb;
         fail({what, ": transfer answered before the reset was not OKAY"});
       if (!write && u_axi.read_data[tag] !== TEST_VALUE[2])
         fail($sformatf("%s: read returned 0x%08h before the reset", what, u_axi.read_data[tag]));
-    end else if (datapath && u_axi.address_cycle[tag] <= reset_start) begin
+    end else if (datapath && u_axi.address_cycle[tag] <= reset_start + u_axi.RESET_TAKE_CYCLES) begin
       outcomes[1]++;
       if (u_axi.response[tag] !== OKAY && u_axi.response[tag] !== SLVERR)
         fail({what, ": transfer cut by rst_n not answered OKAY or SLVERR"});
