@@ -1,6 +1,6 @@
 // Queanbeyan-DFE: 8-VSB sparse clustered decision-feedback equalizer
 module dfe #(
-  parameter int CLUSTERS = 8
+  parameter int CLUSTERS = 3
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -133,7 +133,6 @@ module dfe #(
   );
 
   // Forward filter and its delay line
-  logic        cursor_head_valid;
   logic [9:0]  cursor_head;
   logic [9:0]  pre_head [2];
   logic        pre_refill_valid;
@@ -278,7 +277,6 @@ module dfe #(
   logic               placement_read;
   logic [9:0]         placement_address;
   logic [59:0]        placement_data;
-  logic               placement_done;
   logic               restart_capture;
 
   dfe_estimator u_estimator (
