@@ -17,7 +17,7 @@ LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place
 FLOW_COMMON := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/export.tcl,$(wildcard flow/*.tcl))
 LAST_NETLIST := $(DESIGN_BUILD)/6_detail_place.v
 
-.PHONY: all synth floorplan place equivalence clean FORCE
+.PHONY: all synth floorplan place equivalence cases check-cases check-place ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -66,6 +66,33 @@ place: $(DESIGN_BUILD)/6_detail_place.def
 # Equivalence of the last netlist with the RTL
 equivalence: $(DESIGN_BUILD)/6_detail_place.def
 	$(EQUIVALENCE) $(LAST_NETLIST) $(DESIGN_BUILD)/equivalence $(DESIGN_BUILD)/synth_stages $(RTL_FILES)
+
+# Bench cases from the reference model
+cases:
+	python3 model/make_cases.py --clusters $(CLUSTERS) --out tests/cases
+
+check-cases:
+	rm -rf build/cases
+	python3 model/check_model.py
+	python3 model/make_cases.py --clusters $(CLUSTERS) --out build/cases > build/cases.log
+	for case in workload move spacing registers resets; do \
+	  cmp build/cases/$$case/timeline.hex tests/cases/$$case/timeline.hex && \
+	  cmp build/cases/$$case/expected.hex tests/cases/$$case/expected.hex && \
+	  cmp build/cases/$$case/count.hex tests/cases/$$case/count.hex || exit 1; \
+	done
+
+# Placed design against the floorplan, scan and timing targets
+check-place: place
+	python3 scripts/check_floorplan.py $(DESIGN_BUILD)/6_detail_place.def
+	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/6_detail_place.odb.log signoff/pending
+	signoff run signoff/dfe.toml --early $(DESIGN_BUILD)/6_detail_place.def
+
+# Continuous integration
+ci: check-cases
+	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants,goals
+	$(MAKE) check-place
+	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(DESIGN_BUILD)

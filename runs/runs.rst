@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow
+corner with the grade applied; before the clock tree it is measured with
+ideal clocks and wires estimated from placement. Hold is judged only once
+a tree exists. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - CLUSTERS
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - :doc:`1 <01-cluster-count>`
+     - c02743e
+     - detailed placement
+     - 8
+     - 152,732 synthesized, 178,058 placed
+     - +0.02
+     - 0.00
+     - 
+     - 
+     - 
+     - 3.25
+   * - :doc:`2 <02-first-placement>`
+     - this record's commit
+     - detailed placement
+     - 3
+     - 98,718
+     - +0.12
+     - 0.00
+     - 
+     - 
+     - 
+     - 1.77
