@@ -73,6 +73,7 @@ cases:
 
 check-cases:
 	rm -rf build/cases
+	mkdir -p build
 	python3 model/check_model.py
 	python3 model/make_cases.py --clusters $(CLUSTERS) --out build/cases > build/cases.log
 	for case in workload move spacing registers resets; do \

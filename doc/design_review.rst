@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part
 in it and had only the requirements and the plan. Each worked concrete
 cases through it and reported the faults that they could show. A second
-round later worked more cases through the plan. The table keeps every
+set of cases (S1 to S5) was later found by reading the plan again. The table keeps every
 finding, the fix taken and the test or run that covers it. Bench runs are
 named by their plusargs (``tb/dfe_tb.sv``).
 
@@ -66,8 +66,10 @@ named by their plusargs (``tb/dfe_tb.sv``).
      - Level handshakes, both ends cleared by either reset, a slave that
        starts only with both ends idle, and a minimum reset length of four
        ``aclk`` periods.
-     - ``+test=reset_sweep`` runs (each reset in each cycle of a transfer,
-       at minimum length, from a random start state)
+     - ``+test=reset_sweep_read`` and ``+test=reset_sweep_write`` (each
+       reset in each cycle of a transfer) and ``+test=reset_min`` (both
+       resets at minimum length, alone and together, from random and
+       all-ones start states)
    * - R7
      - At a steady 12-cycle spacing some taps never met an ``aclk`` edge,
        so a coefficient readback could hang.
@@ -104,14 +106,19 @@ named by their plusargs (``tb/dfe_tb.sv``).
      - The channel logic keeps each accepted transfer and completes it
        with ``SLVERR`` when ``rst_n`` cancels it; a valid response is held
        until taken.
-     - ``+test=reset_sweep`` runs with ``rst_n``
+     - ``+test=reset_sweep_read`` and ``+test=reset_sweep_write``
+       (``rst_n`` in every cycle of a read and of a write)
    * - S2
      - Asynchronous assertion of one domain's reset could half-load a
        register of the other domain, which keeps running.
      - high
      - Flip-flops read across the domains clear on a clock edge from a
        synchronized copy of the reset; payload flip-flops have no reset.
-     - ``+test=reset_sweep`` runs (settings unchanged after ``aresetn``)
+     - ``+test=reset_sweep_read``, ``+test=reset_sweep_write`` and
+       ``+test=reset_min`` (settings unchanged after ``aresetn``). A
+       zero-delay simulation cannot show a half-loaded register, so the
+       structure is left to the crossing check of the whole sign-off run
+       (not yet run)
    * - S3
      - The output sync flags had no 1,024-symbol delay, and their meaning
        was open.
