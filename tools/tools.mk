@@ -3,4 +3,5 @@
 SYNTHESIS = gatesyn tools/synthesis.tcl
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 SIMULATOR = poppy sim
+SIMULATION = tools/simulate.sh
 EQUIVALENCE = tools/equivalence.sh
