@@ -1,6 +1,7 @@
 # Queanbeyan-DFE
 
 include tools/tools.mk
+include tools/layout.mk
 
 CLUSTERS ?= 3
 PDK_ROOT ?= /opt/pdk
@@ -8,16 +9,18 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 DESIGN_BUILD := build/dfe
 SDC_FILE := constraints/func.sdc
-export CLUSTERS THREADS DESIGN_BUILD SDC_FILE PDK_ROOT FLOW_HOME
+PYTHON_EXE ?= python3
+export CLUSTERS THREADS DESIGN_BUILD SDC_FILE PDK_ROOT FLOW_HOME CTS_ARGS
 
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
   $(filter-out rtl/dfe.sv $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv))) rtl/dfe.sv
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail
+LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail \
+  clock_tree route_global route_detail finish
 FLOW_COMMON := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/export.tcl,$(wildcard flow/*.tcl))
 LAST_NETLIST := $(DESIGN_BUILD)/6_detail_place.v
 
-.PHONY: all synth floorplan place equivalence cases check-cases check-place ci clean FORCE
+.PHONY: all synth floorplan place cts route gds equivalence scan-sim reset-sim cases check-cases check-place ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -43,10 +46,10 @@ $(DESIGN_BUILD)/synth.v: FORCE
 	$(call when_changed,$@,$(RTL_FILES) tools/synthesis.tcl tools/tools.mk $(CONSTRAINTS),CLUSTERS=$(CLUSTERS) PDK_ROOT=$(PDK_ROOT),\
 	  RTL_FILES="$(RTL_FILES)" $(SYNTHESIS))
 
-# Layout stages, each from the database of the one before
+# Layout stages, each from the database of the one before. Arguments: target, input, script, further inputs.
 define layout_stage
 $(DESIGN_BUILD)/$(1): $(DESIGN_BUILD)/$(2) FORCE
-	$$(call when_changed,$$@,$(DESIGN_BUILD)/$(2) flow/$(3).tcl $$(FLOW_COMMON) tools/tools.mk $$(CONSTRAINTS),\
+	$$(call when_changed,$$@,$(DESIGN_BUILD)/$(2) flow/$(3).tcl $(4) $$(FLOW_COMMON) tools/tools.mk $$(CONSTRAINTS),\
 	  CLUSTERS=$$(CLUSTERS) THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
 	  STAGE_INPUT=$(DESIGN_BUILD)/$(2) STAGE_OUTPUT=$$@ $$(LAYOUT) flow/$(3).tcl)
 endef
@@ -58,14 +61,54 @@ $(eval $(call layout_stage,4_global_place.odb,3_scan.odb,place_global))
 $(eval $(call layout_stage,5_scan_stitch.odb,4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_detail_place.odb,5_scan_stitch.odb,place_detail))
 $(eval $(call layout_stage,6_detail_place.def,6_detail_place.odb,export))
+$(eval $(call layout_stage,7_clock_tree.odb,6_detail_place.odb,clock_tree,tools/layout.mk))
+$(eval $(call layout_stage,8_global_route.odb,7_clock_tree.odb,route_global))
+$(eval $(call layout_stage,9_detail_route.odb,8_global_route.odb,route_detail))
+$(eval $(call layout_stage,final.def,9_detail_route.odb,finish))
+
+# GDS of the routed design, with the kit's cell and SRAM layouts
+$(DESIGN_BUILD)/final.gds: $(DESIGN_BUILD)/final.def FORCE
+	$(call when_changed,$@,$(DESIGN_BUILD)/final.def flow/merge_gds.py,PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
+	  $(PYTHON_EXE) flow/merge_gds.py $(DESIGN_BUILD)/final.def $@)
 
 floorplan: $(DESIGN_BUILD)/2_power_grid.odb
 
 place: $(DESIGN_BUILD)/6_detail_place.def
 
+cts: $(DESIGN_BUILD)/7_clock_tree.odb
+
+route: $(DESIGN_BUILD)/9_detail_route.odb
+
+gds: $(DESIGN_BUILD)/final.gds
+
 # Equivalence of the last netlist with the RTL
 equivalence: $(DESIGN_BUILD)/6_detail_place.def
 	$(EQUIVALENCE) $(LAST_NETLIST) $(DESIGN_BUILD)/equivalence $(DESIGN_BUILD)/synth_stages $(RTL_FILES)
+
+# Scan shift through every chain of the last netlist, whose chain lengths are traced first
+SCAN_SIM := $(DESIGN_BUILD)/scan_sim
+
+scan-sim:
+	@test -e $(LAST_NETLIST) || { echo "$(LAST_NETLIST) is missing: run make place first"; exit 1; }
+	@mkdir -p $(SCAN_SIM)
+	python3 tests/scan/trace_chains.py $(LAST_NETLIST) --plusargs $(SCAN_SIM)/lengths.f
+	$(SIMULATION) scan_shift_tb $(SCAN_SIM)/simulation.log $(LAST_NETLIST) tests/scan/scan_shift_tb.sv \
+	  $(SCAN_SIM)/lengths.f
+	@grep -q '^PASS' $(SCAN_SIM)/simulation.log
+
+# Four-state reset from an unknown state, on the RTL and on the last netlist where there is one
+RESET_SIM := $(DESIGN_BUILD)/reset_sim
+
+reset-sim:
+	$(SIMULATION) reset_sim_tb $(RESET_SIM)/rtl.log $(RTL_FILES) tests/reset/reset_sim_tb.sv
+	@grep -q '^PASS' $(RESET_SIM)/rtl.log
+	@if [ -e $(LAST_NETLIST) ]; then \
+	  echo "$(SIMULATION) reset_sim_tb $(RESET_SIM)/netlist.log $(LAST_NETLIST) tests/reset/reset_sim_tb.sv"; \
+	  $(SIMULATION) reset_sim_tb $(RESET_SIM)/netlist.log $(LAST_NETLIST) tests/reset/reset_sim_tb.sv && \
+	  grep -q '^PASS' $(RESET_SIM)/netlist.log; \
+	else \
+	  echo "$(LAST_NETLIST) is missing: RTL only"; \
+	fi
 
 # Bench cases from the reference model
 cases:

@@ -1,0 +1,52 @@
+# Global routing, timing repair on global routes and antenna repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_timing_setup
+
+set report_stem [file rootname $::env(STAGE_OUTPUT)]
+
+# Routing capacity
+# Metal1 holds the rails and the cells' pins. Crowding Metal2 slows detailed routing most, so it
+# and Metal3 keep more room than the upper layers.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $report_stem.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair on global routes, at both corners
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_stem.congestion.rpt
+
+# Antennas
+# Diodes and bridges on global routes; the router cures what is left.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement -verbose
+global_connect
+set antenna_count [check_antennas -report_file $report_stem.antenna.rpt]
+puts "antenna violations on global routes: $antenna_count"
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage
