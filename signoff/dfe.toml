@@ -54,3 +54,16 @@ needs = ["build/dfe/6_detail_place.odb.log"]
 build = "python3 tests/faults/negative_slack.py build/dfe/6_detail_place.odb.log"
 command = "python3 scripts/check_flow_slack.py build/dfe/6_detail_place.odb.log signoff/pending"
 says = "FAIL negative setup slack"
+
+[[fault]]
+name = "scan_enable_lost"
+needs = ["build/dfe/6_detail_place.v"]
+build = "python3 tests/faults/scan_enable_lost.py build/dfe/6_detail_place.v"
+command = "make scan-sim"
+says = "chain 4 broken"
+
+[[fault]]
+name = "bvalid_without_reset"
+build = "python3 tests/faults/reset_removed.py rtl/dfe_axil_slave.sv"
+command = "make reset-sim"
+says = "unknown control output at"
