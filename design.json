@@ -66,6 +66,8 @@
     "plusargs": [
       "+case=workload",
       "+case=move",
+      "+case=placement",
+      "+case=move_reset",
       "+case=spacing",
       "+case=registers",
       "+case=resets",

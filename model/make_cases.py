@@ -23,6 +23,7 @@ GAP_LIMIT = 0xFFFF
 
 COVERED_ECHOES = {1: 0.08, 3: -0.03, -40: 0.06, 150: 0.07, 400: -0.04}
 MOVE_ECHOES = {1: 0.03, -300: 0.03, 150: 0.03, 1500: 0.12}
+PLACEMENT_ECHOES = {-190: 0.04, 50: 0.08, 100: 0.14, 180: 0.146, 188: 0.12, 300: 0.06}
 
 DATAPATH_REGISTERS = (CONTROL, MU_FF, MU_FB, ERASE)
 
@@ -30,7 +31,8 @@ DATAPATH_REGISTERS = (CONTROL, MU_FF, MU_FB, ERASE)
 class Stream:
     """8-VSB segments through a multipath channel, rounded to 10-bit samples."""
 
-    def __init__(self, seed, echoes, length, phase=0, field_segments=(), noise=2.0, junk=False):
+    def __init__(self, seed, echoes, length, phase=0, field_segments=(), noise=2.0, junk=False, pn_level=5,
+                 flag_lead=0, onset=0):
         rng = np.random.default_rng(seed)
         before = max([lag for lag in echoes if lag > 0], default=0)
         after = max([-lag for lag in echoes if lag < 0], default=0)
@@ -42,7 +44,9 @@ class Stream:
         segment = place // SEGMENT
         for i, level in enumerate(SEGMENT_SYNC):
             levels[offset == i] = level
-        pn = np.where(model.PN511 > 0, 5, -5)
+        if pn_level != int(pn_level):
+            levels = levels.astype(float)
+        pn = np.where(model.PN511 > 0, pn_level, -pn_level)
         for field in field_segments:
             start = field * SEGMENT - phase + before + PN_START
             for i in range(511):
@@ -50,17 +54,19 @@ class Stream:
                     levels[start + i] = pn[i]
 
         signal = levels.astype(float)
+        # echoes may build up linearly over the first onset samples, so that the equalizer can track them
+        growth = np.clip(positions / onset, 0.0, 1.0) if onset else 1.0
         for lag, gain in echoes.items():
-            signal = signal + gain * np.roll(levels, lag)
+            signal = signal + gain * growth * np.roll(levels, lag)
         signal = 32.0 * signal + rng.normal(0.0, noise, signal.size)
         signal = np.clip(np.rint(signal), -512, 511).astype(np.int64)
 
         keep = slice(before, before + length)
         self.samples = signal[keep]
-        self.truth = (levels[keep] + 7) // 2
+        self.truth = ((levels[keep] + 7) // 2).astype(np.int64)
         self.user = np.where(offset[keep] == 0, 1, 0)
         for field in field_segments:
-            m = field * SEGMENT - phase
+            m = field * SEGMENT - phase - flag_lead
             if 0 <= m < length:
                 self.user[m] |= 2
         self.junk = rng.integers(0, 64, length) if junk else np.zeros(length, dtype=np.int64)
@@ -292,6 +298,98 @@ def case_move(clusters):
     return timeline
 
 
+def case_placement(clusters):
+    # The field sync flag leads its segment by 100 samples, so the main path's PN511 shows in the
+    # estimate at lag 100, inside feedback cluster 0, with a magnitude above 2,047.
+    lead = 100
+    phase = (-1040 - lead) % SEGMENT
+    first_field = 8
+    second_field = first_field + 21
+    first_flag = 1040 + (first_field - 2) * SEGMENT
+    second_flag = first_flag + 21 * SEGMENT
+    commit_one = first_flag + model.COMMIT_DISTANCE
+    commit_two = second_flag + model.COMMIT_DISTANCE
+    length = commit_two + 400
+    stream = Stream(67, PLACEMENT_ECHOES, length, phase, field_segments=(first_field, second_field),
+                    pn_level=8.3, flag_lead=lead, onset=4000)
+    timeline = Timeline(stream)
+
+    # The echoes at 180 and 188 show at lags 280 and 288 with equal magnitudes, and the lower lag must win.
+    # Lag 288 is the first lag of a correlator pass.
+    estimate = model.estimate(stream.samples[first_flag - model.CAPTURE_BEFORE:first_flag + model.CAPTURE_AFTER + 1])
+    lags = np.arange(model.ESTIMATE_FIRST, model.ESTIMATE_FIRST + model.ESTIMATE_LAGS)
+    assert estimate[lags == 280] == estimate[lags == 288] and estimate[lags == 100] >= 2048
+
+    # adaptation stops while the PN511 above the outer levels is sliced
+    def field_sync_pause(flag):
+        timeline.samples(flag + lead + 800 - stream.position)
+        timeline.idle(40)
+        timeline.write(CONTROL, 4)
+        timeline.settle(100)
+        timeline.samples(flag + lead + 1780 - stream.position)
+        timeline.idle(40)
+        timeline.write(CONTROL, 7)
+        timeline.settle(100)
+
+    field_sync_pause(first_flag)
+    timeline.samples(commit_one + 40 - stream.position)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+
+    timeline.samples(400)
+    timeline.idle(40)
+    timeline.write(PRE_OFFSET + 4, -194 & 0xFFFFFFFF)
+    timeline.read(PENDING)
+    timeline.settle(100)
+
+    field_sync_pause(second_flag)
+    timeline.samples(commit_two + 40 - stream.position)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    timeline.read(PRE_OFFSET)
+    timeline.read(PRE_OFFSET + 4)
+    timeline.samples(length - stream.position)
+    timeline.idle(100)
+    for tap in (0, 4, 5, 15):
+        timeline.coefficient(model.PRE_TARGET + 1, tap)
+    for tap in (0, 10, 50):
+        timeline.coefficient(1, tap)
+    timeline.end()
+    return timeline
+
+
+def case_move_reset(clusters):
+    phase = (-1040) % SEGMENT
+    commit = 1040 + model.COMMIT_DISTANCE
+    stream = Stream(77, COVERED_ECHOES, commit + 1100, phase, field_segments=(2,))
+    timeline = Timeline(stream)
+
+    timeline.write(FB_OFFSET + 8, 1000)
+    timeline.read(PENDING)
+    timeline.settle(100)
+
+    # The move is fixed when sample k_c - 1 is accepted, and the history refills the window of feedback
+    # cluster 2 in the next 40 cycles. rst_n falls in that refill, before sample k_c arrives.
+    timeline.samples(commit)
+    last = timeline.now - 11
+    reset = last + 30
+    timeline.add(reset, RESET, 0, 8)
+    release = reset + 8
+    timeline.read(PENDING, at=release)
+    timeline.read(FB_OFFSET + 8, at=release + 1)
+    timeline.now = release + 6
+    timeline.samples(1100)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    timeline.read(STATUS)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+    timeline.end()
+    return timeline
+
+
 def case_spacing(clusters):
     rng = np.random.default_rng(33)
     phase = (-1024) % SEGMENT
@@ -459,6 +557,8 @@ def case_resets(clusters):
 CASES = [
     ("workload", case_workload),
     ("move", case_move),
+    ("placement", case_placement),
+    ("move_reset", case_move_reset),
     ("spacing", case_spacing),
     ("registers", case_registers),
     ("resets", case_resets),
