@@ -25,7 +25,7 @@ report_tns -min
 
 # Repair on global routes, at both corners
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement

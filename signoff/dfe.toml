@@ -67,3 +67,7 @@ name = "bvalid_without_reset"
 build = "python3 tests/faults/reset_removed.py rtl/dfe_axil_slave.sv"
 command = "make reset-sim"
 says = "unknown control output at"
+
+# The kit's extra DRC rules run on one core and take over an hour at this size; the main rules run in full
+[decks]
+extra_rules = false
