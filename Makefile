@@ -20,7 +20,7 @@ LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place
 FLOW_COMMON := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/export.tcl,$(wildcard flow/*.tcl))
 LAST_NETLIST := $(DESIGN_BUILD)/6_detail_place.v
 
-.PHONY: all synth floorplan place cts route gds equivalence scan-sim reset-sim cases check-cases check-place ci clean FORCE
+.PHONY: all synth floorplan place cts route gds equivalence scan-sim reset-sim cases check-cases check-place check-route ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -132,9 +132,15 @@ check-place: place
 	signoff run signoff/dfe.toml --early $(DESIGN_BUILD)/6_detail_place.def
 
 # Continuous integration
+# Routed design: no router violation, no unlisted negative setup slack
+check-route: route
+	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
+	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
+
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants,goals
 	$(MAKE) check-place
+	$(MAKE) check-route
 	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
 	$(MAKE) equivalence
 

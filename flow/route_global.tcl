@@ -28,6 +28,8 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+# Buffers that timing repair added need the same slew margin
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_stem.congestion.rpt
 

@@ -154,12 +154,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set location [centre [lindex $previous_flop 0]]
       set latch [new_inst $lockup_master "scan_lockup_${chain}_$step" $location]
       set tie [new_inst $tie_master "scan_lockup_tie_${chain}_$step" $location]
-      set tie_net [new_net "scan_lockup_tie_${chain}_$step"]
+      set tie_net [new_net "scan_lockup_tie_${chain}_${step}_net"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[[lindex $previous_flop 0] findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [new_net "scan_lockup_${chain}_$step"]
+      set previous [new_net "scan_lockup_${chain}_${step}_net"]
       [$latch findITerm Q] connect $previous
       incr lockups
     }
@@ -307,7 +307,8 @@ while {1} {
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     set name "scan_en_tree_${level}_$group_index"
     set buffer [new_inst $master $name [list $x $y]]
-    set net [new_net $name]
+    # a net never shares its driver's name, which a netlist reader takes as a clash
+    set net [new_net ${name}_net]
     [$buffer findITerm X] connect $net
     foreach load $group {
       set iterm [lindex $load 0]
