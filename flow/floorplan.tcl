@@ -100,7 +100,8 @@ if {[llength $block_insts] != [array size macro]} {
 set plan_core_width 2805.0
 set plan_core_height 1753.0
 set halo 40.0
-set pin_gap 2.0
+# Rows keep 5 um from a macro's pin side: at 2 um the cells' n-wells came closer to C0 and C1's than rule NW.b1 allows
+set pin_gap 5.0
 set history_channel 140.0
 proc macro_size {label} {
   set master [$::macro($label) getMaster]

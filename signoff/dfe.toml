@@ -71,3 +71,49 @@ says = "unknown control output at"
 # The kit's extra DRC rules run on one core and take over an hour at this size; the main rules run in full
 [decks]
 extra_rules = false
+
+# Resets: each is asserted asynchronously and released through two stages on each clock
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clocking.u_clk_reset.first_stage", "u_clocking.u_clk_reset.second_stage"]
+reason = "rst_n clears the clk reset synchronizer, which releases on the second clk edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["aresetn"]
+to = ["u_clocking.u_aclk_reset.first_stage", "u_clocking.u_aclk_reset.second_stage"]
+reason = "aresetn clears the aclk reset synchronizer, which releases on the second aclk edge"
+
+# Synchronized copies of each reset, asserted and released on clock edges, for the flops read across domains
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clocking.u_aclk_datapath.first_stage", "u_clocking.u_clk_datapath.first_stage"]
+reason = "rst_n seen on each clock through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["aresetn"]
+to = ["u_clocking.u_aclk_axi.first_stage", "u_clocking.u_clk_axi.first_stage"]
+reason = "aresetn seen on each clock through two stages"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the aclk flops to the clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "the interface ignores the byte-address bits of the 32-bit registers and tdata bits 15 to 10 of a sample"
+
+# Synthesis joined head-return registers of the history that are equal in every reachable state; the
+# equivalence of the placed netlist with the RTL is proved, and what they feed rests on random runs
+[[retimed]]
+registers = ["u_history.fb_head*", "u_history.return_byte*", "u_history.return_port*"]
+reason = "synthesis merges the history's head-return registers that are equal from reset on"
