@@ -42,3 +42,14 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 
      - 1.77
+   * - :doc:`3 <03-first-signoff>`
+     - 98f24e5
+     - GDS, whole sign-off
+     - 3
+     - 105,886
+     - +0.29 (flow); sign-off slack passes
+     - 0.00
+     - sign-off hold passes
+     - 6 tracks, none short
+     - 0
+     - 1.84
