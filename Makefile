@@ -132,9 +132,10 @@ check-place: place
 	signoff run signoff/dfe.toml --early $(DESIGN_BUILD)/6_detail_place.def
 
 # Continuous integration
-# Routed design: no router violation, no unlisted negative setup slack
+# Routed design: no router violation, clock trees within their limits, no unlisted negative setup slack
 check-route: route
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
+	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
 
 ci: check-cases

@@ -117,3 +117,10 @@ reason = "the interface ignores the byte-address bits of the 32-bit registers an
 [[retimed]]
 registers = ["u_history.fb_head*", "u_history.return_byte*", "u_history.return_port*"]
 reason = "synthesis merges the history's head-return registers that are equal from reset on"
+
+[[fault]]
+name = "late_clock"
+needs = ["build/dfe/7_clock_tree.odb.log"]
+build = "python3 tests/faults/late_clock.py build/dfe/7_clock_tree.odb.log"
+command = "python3 scripts/check_clock_tree.py build/dfe/7_clock_tree.odb.log"
+says = "FAIL slow: insertion"
