@@ -119,7 +119,7 @@ check-cases:
 	mkdir -p build
 	python3 model/check_model.py
 	python3 model/make_cases.py --clusters $(CLUSTERS) --out build/cases > build/cases.log
-	for case in workload move spacing registers resets; do \
+	for case in $$(ls tests/cases | grep -v README); do \
 	  cmp build/cases/$$case/timeline.hex tests/cases/$$case/timeline.hex && \
 	  cmp build/cases/$$case/expected.hex tests/cases/$$case/expected.hex && \
 	  cmp build/cases/$$case/count.hex tests/cases/$$case/count.hex || exit 1; \

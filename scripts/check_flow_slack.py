@@ -25,16 +25,16 @@ def main():
     except ValueError:
         sys.exit(f"FAIL {log}: slack is not a number: {worst[0]}, {total[0]}")
 
-    # A pending row for the flow's own slack has the key dfe:flow_setup
+    # A pending row for the flow's own slack has the key flow_setup
     listed = False
     if pending.is_file():
         for line in pending.read_text().splitlines():
-            if line.split() and line.split()[0] == "dfe:flow_setup":
+            if line.split() and line.split()[0] == "flow_setup":
                 listed = True
 
     print(f"{log.name}: worst setup slack {wns:.2f} ns, total {tns:.2f} ns")
     if wns < 0 and not listed:
-        sys.exit("FAIL negative setup slack, and signoff/pending has no row dfe:flow_setup")
+        sys.exit("FAIL negative setup slack, and signoff/pending has no row flow_setup")
     if wns < 0:
         print("negative setup slack, listed in signoff/pending")
     print("PASS")

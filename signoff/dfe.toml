@@ -50,9 +50,9 @@ says = "FAIL pins"
 
 [[fault]]
 name = "negative_flow_slack"
-needs = ["build/dfe/6_detail_place.odb.log"]
-build = "python3 tests/faults/negative_slack.py build/dfe/6_detail_place.odb.log"
-command = "python3 scripts/check_flow_slack.py build/dfe/6_detail_place.odb.log signoff/pending"
+needs = ["build/dfe/9_detail_route.odb.log"]
+build = "python3 tests/faults/negative_slack.py build/dfe/9_detail_route.odb.log"
+command = "python3 scripts/check_flow_slack.py build/dfe/9_detail_route.odb.log /dev/null"
 says = "FAIL negative setup slack"
 
 [[fault]]
