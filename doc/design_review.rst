@@ -83,22 +83,23 @@ named by their plusargs (``tb/dfe_tb.sv``).
        369 um from the pins, over the DOUT load limit.
      - high
      - A 140 um channel with rows within 10 um of each pin side.
-     - first placed run: SRAM read paths and DOUT load (``runs/``); the
-       floorplan check holds the pin-side rows
+     - run 2: SRAM read paths (worst +0.12 ns) and DOUT load (largest
+       50 fF of 64); the floorplan check holds the pin-side rows
    * - R9
      - Metal5 straps could not reach the supply pins of the turned C0 and
        C1.
      - medium
      - C0 and C1 are joined from the TopMetal1 straps through Via4 and
        TopVia1 stacks.
-     - grid and macros checks of the first whole sign-off run (not yet run)
+     - grid and macros checks of the whole sign-off runs 3 and 4 (both
+       pass); static IR 0.04%, with every TopMetal1 pin fed
    * - R10
      - The unit estimates added to 41k, not the stated base, and were
        counted before placement.
      - medium
      - The first synthesis is projected to the placed count before
        ``CLUSTERS`` is set.
-     - first synthesis and placement counts in ``runs/``
+     - run 1 (counts at 8 clusters) and run 2 (98,718 placed at 3)
    * - S1
      - ``rst_n`` alone during an AXI access cancelled the request, and the
        master waited for ever for ``RVALID`` or ``BVALID``.
@@ -117,8 +118,7 @@ named by their plusargs (``tb/dfe_tb.sv``).
      - ``+test=reset_sweep_read``, ``+test=reset_sweep_write`` and
        ``+test=reset_min`` (settings unchanged after ``aresetn``). A
        zero-delay simulation cannot show a half-loaded register, so the
-       structure is left to the crossing check of the whole sign-off run
-       (not yet run)
+       structure is left to the crossing check, which passes in run 4
    * - S3
      - The output sync flags had no 1,024-symbol delay, and their meaning
        was open.

@@ -53,3 +53,14 @@ a tree exists. Area is the standard-cell area without macros.
      - 6 tracks, none short
      - 0
      - 1.84
+   * - :doc:`4 <04-signoff-drc-clean>`
+     - f45f4bc
+     - GDS, whole sign-off, recorded
+     - 3
+     - 105,900
+     - +0.123 (sign-off)
+     - 0.00
+     - +0.041 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.84
