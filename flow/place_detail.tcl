@@ -2,7 +2,68 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+source [file join $flow_dir fanout_trees.tcl]
+
 read_timing_setup
+
+# Constants and asynchronous resets
+# Synthesis ties the reset pin of every flop that has no reset to one tie cell, and drives each
+# reset from one buffer, so placement and its repair saw nets of thousands of loads that they
+# chained across the die. Both get a tree by the loads' locations before repair instead.
+set block [ord::get_db_block]
+set max_fanout 8
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set ties {}
+set resets [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+    lappend ties $inst
+    continue
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      dict set resets [$net getName] $net
+    }
+  }
+}
+
+set tie_count 0
+foreach tie $ties {
+  incr tie_count [distribute_tie $tie $max_fanout]
+}
+puts "constants: [llength $ties] tie cells, $tie_count local tie cells placed"
+
+set index 0
+dict for {name net} $resets {
+  lassign [flatten_net $net reset_$index] removed nets
+  foreach branch $nets suffix {"" _inverted} {
+    if {$branch eq ""} {
+      continue
+    }
+    lassign [build_buffer_tree $branch reset_$index$suffix $leaf_buffer $trunk_buffer $max_fanout] buffers levels
+    puts "resets: [$branch getName], $removed buffers taken off, tree of $buffers buffers in $levels levels"
+  }
+  incr index
+}
 
 estimate_parasitics -placement
 repair_design
@@ -12,7 +73,6 @@ check_placement -verbose
 global_connect
 
 # Utilization over the core, macros included
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0

@@ -1,6 +1,7 @@
 # Scan chains stitched by location, lockup latches, scan_en buffer tree
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout_trees.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -214,114 +215,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
 
 # Scan enable tree
-# Loads are split by location into groups of at most max_fanout, one buffer each, level by level.
-proc split_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $loads]
-  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-  set half [expr {[llength $sorted] * ($groups / 2) / $groups}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
-}
-
-# Buffers and inverters that earlier repair put on scan_en are taken out first, so that the
-# tree is built whole. Loads that took the inverted enable keep one inverter of their own.
-proc flatten_net {net} {
-  set pending [list [list $net 0]]
-  set removed {}
-  set direct {}
-  set inverted {}
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] current parity
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        lappend pending [list [[$inst findITerm X] getNet] $parity]
-        lappend removed $inst
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend pending [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
-        lappend removed $inst
-      } elseif {$parity} {
-        lappend inverted $iterm
-      } else {
-        lappend direct $iterm
-      }
-    }
-  }
-  foreach iterm [concat $direct $inverted] {
-    $iterm disconnect
-  }
-  foreach inst $removed {
-    foreach iterm [$inst getITerms] {
-      set branch [$iterm getNet]
-      if {[$iterm isOutputSignal] && $branch ne "NULL"} {
-        odb::dbNet_destroy $branch
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  foreach iterm $direct {
-    $iterm connect $net
-  }
-  if {[llength $inverted] > 0} {
-    set inverter [new_inst [$::db findMaster sg13g2_inv_2] scan_en_inverted [centre [[lindex $inverted 0] getInst]]]
-    set inverted_net [new_net scan_en_inverted]
-    [$inverter findITerm A] connect $net
-    [$inverter findITerm Y] connect $inverted_net
-    foreach iterm $inverted {
-      $iterm connect $inverted_net
-    }
-  }
-  return [llength $removed]
-}
-
 set scan_enable [$block findNet scan_en]
-puts "scan stitch: [flatten_net $scan_enable] buffers and inverters taken off scan_en"
-set level 0
-set buffers 0
-while {1} {
-  set loads {}
-  foreach iterm [$scan_enable getITerms] {
-    lassign [centre [$iterm getInst]] x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {[llength $loads] <= $max_fanout} {
-    break
-  }
-  set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
-  set group_index 0
-  foreach group [split_groups $loads $max_fanout] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    set name "scan_en_tree_${level}_$group_index"
-    set buffer [new_inst $master $name [list $x $y]]
-    # a net never shares its driver's name, which a netlist reader takes as a clash
-    set net [new_net ${name}_net]
-    [$buffer findITerm X] connect $net
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $scan_enable
-    incr group_index
-    incr buffers
-  }
-  incr level
-}
-puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
+lassign [flatten_net $scan_enable scan_en] removed
+puts "scan stitch: $removed buffers and inverters taken off scan_en"
+lassign [build_buffer_tree $scan_enable scan_en $leaf_buffer $trunk_buffer $max_fanout] buffers levels
+puts "scan stitch: scan_en tree of $buffers buffers in $levels levels"
 
 global_connect
 
