@@ -29,11 +29,13 @@ gatesyn ref --top dfe -G "CLUSTERS=$CLUSTERS" --remove-port scan_out \
 tclsh tools/remove_ports.tcl "$netlist" "$work/inputs/netlist.v" dfe scan_out
 cp -r "$stages" "$work/inputs/stages"
 
-# An x or an undriven net of the RTL may take any value in the netlist
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings"; then
-  golden_x=dont_care
-  echo "the RTL has x or undriven values (inputs/reference.findings), so they are compared as don't-care"
+# The reference holds x only as the default arm of its $pmux cells, where the reader of an
+# if-else chain or a case leaves the value unassigned because a $mux behind it keeps the register
+# when no arm is taken. eqcheck treats each x as a free value (golden_x: free), so the proof also
+# shows that none of them reaches a register or an output. Any other finding stops the job.
+if grep -qE '^(undriven|full_case|parallel_case) ' "$work/inputs/reference.findings"; then
+  echo "the RTL has undriven nets or case pragmas (inputs/reference.findings)"
+  exit 1
 fi
 
 list=$(printf "'%s', " "${libraries[@]}")
@@ -45,7 +47,7 @@ verilog_design1_top: 'dfe'
 verilog_design2_top: 'dfe'
 liberty_files: [${list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'aclk']
 control_rule: off
