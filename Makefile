@@ -17,10 +17,11 @@ RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail \
   clock_tree route_global route_detail finish
-FLOW_COMMON := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/export.tcl,$(wildcard flow/*.tcl))
-LAST_NETLIST := $(DESIGN_BUILD)/6_detail_place.v
+FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_image.tcl
+LAST_NETLIST := $(DESIGN_BUILD)/final.v
 
-.PHONY: all synth floorplan place cts route gds equivalence scan-sim reset-sim cases check-cases check-place check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds spef equivalence scan-sim reset-sim cases check-cases check-place \
+  check-route check-clock ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -71,6 +72,23 @@ $(DESIGN_BUILD)/final.gds: $(DESIGN_BUILD)/final.def FORCE
 	$(call when_changed,$@,$(DESIGN_BUILD)/final.def flow/merge_gds.py,PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
 	  $(PYTHON_EXE) flow/merge_gds.py $(DESIGN_BUILD)/final.def $@)
 
+# Parasitics of the routed design, one SPEF a corner from one extraction
+$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v: $(DESIGN_BUILD)/final.def ;
+$(eval $(call layout_stage,spef/final_slow.spef,final.odb,extract))
+$(DESIGN_BUILD)/spef/final_fast.spef: $(DESIGN_BUILD)/spef/final_slow.spef ;
+
+# Clock arrival at every sink of the routed design, one corner a session. Arguments: corner.
+define clock_report
+$(DESIGN_BUILD)/clock/routed_$(1).rpt: $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/final_$(1).spef FORCE
+	$$(call when_changed,$$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/final_$(1).spef flow/clock_report.tcl \
+	  $$(FLOW_COMMON) tools/tools.mk $$(CONSTRAINTS),THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
+	  CORNER=$(1) SPEF=$(DESIGN_BUILD)/spef/final_$(1).spef STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$$@ \
+	  $$(LAYOUT) flow/clock_report.tcl)
+endef
+$(eval $(call clock_report,slow))
+$(eval $(call clock_report,fast))
+CLOCK_REPORTS := $(DESIGN_BUILD)/clock/routed_slow.rpt $(DESIGN_BUILD)/clock/routed_fast.rpt
+
 floorplan: $(DESIGN_BUILD)/2_power_grid.odb
 
 place: $(DESIGN_BUILD)/6_detail_place.def
@@ -81,15 +99,17 @@ route: $(DESIGN_BUILD)/9_detail_route.odb
 
 gds: $(DESIGN_BUILD)/final.gds
 
-# Equivalence of the last netlist with the RTL
-equivalence: $(DESIGN_BUILD)/6_detail_place.def
+spef: $(DESIGN_BUILD)/spef/final_slow.spef
+
+# Equivalence of the routed netlist with the RTL
+equivalence: $(DESIGN_BUILD)/final.def
 	$(EQUIVALENCE) $(LAST_NETLIST) $(DESIGN_BUILD)/equivalence $(DESIGN_BUILD)/synth_stages $(RTL_FILES)
 
 # Scan shift through every chain of the last netlist, whose chain lengths are traced first
 SCAN_SIM := $(DESIGN_BUILD)/scan_sim
 
 scan-sim:
-	@test -e $(LAST_NETLIST) || { echo "$(LAST_NETLIST) is missing: run make place first"; exit 1; }
+	@test -e $(LAST_NETLIST) || { echo "$(LAST_NETLIST) is missing: run make gds first"; exit 1; }
 	@mkdir -p $(SCAN_SIM)
 	python3 tests/scan/trace_chains.py $(LAST_NETLIST) --plusargs $(SCAN_SIM)/lengths.f
 	$(SIMULATION) scan_shift_tb $(SCAN_SIM)/simulation.log $(LAST_NETLIST) tests/scan/scan_shift_tb.sv \
@@ -138,10 +158,15 @@ check-route: route
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
 
+# Routed clock trees within their insertion and skew limits, on extracted wires at both corners
+check-clock: $(CLOCK_REPORTS)
+	python3 scripts/check_routed_clock.py $(CLOCK_REPORTS)
+
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants,goals
 	$(MAKE) check-place
 	$(MAKE) check-route
+	$(MAKE) check-clock
 	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
 	$(MAKE) equivalence
 

@@ -57,8 +57,8 @@ says = "FAIL negative setup slack"
 
 [[fault]]
 name = "scan_enable_lost"
-needs = ["build/dfe/6_detail_place.v"]
-build = "python3 tests/faults/scan_enable_lost.py build/dfe/6_detail_place.v"
+needs = ["build/dfe/final.v"]
+build = "python3 tests/faults/scan_enable_lost.py build/dfe/final.v"
 command = "make scan-sim"
 says = "chain 4 broken"
 
@@ -124,3 +124,10 @@ needs = ["build/dfe/7_clock_tree.odb.log"]
 build = "python3 tests/faults/late_clock.py build/dfe/7_clock_tree.odb.log"
 command = "python3 scripts/check_clock_tree.py build/dfe/7_clock_tree.odb.log"
 says = "FAIL slow: insertion"
+
+[[fault]]
+name = "late_routed_clock"
+needs = ["build/dfe/clock/routed_slow.rpt", "build/dfe/clock/routed_fast.rpt"]
+build = "python3 tests/faults/late_routed_clock.py build/dfe/clock/routed_slow.rpt"
+command = "python3 scripts/check_routed_clock.py build/dfe/clock/routed_slow.rpt build/dfe/clock/routed_fast.rpt"
+says = "FAIL slow clk: insertion"

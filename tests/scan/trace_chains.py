@@ -55,7 +55,7 @@ def trace(cells, drivers, assigns, chain):
         elif master.startswith("sg13g2_dllrq") or master.startswith("sg13g2_dlhq"):
             latches += 1
             net = pins["D"]
-        elif master.startswith("sg13g2_buf"):
+        elif master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
             net = pins["A"]
         elif master.startswith("sg13g2_inv"):
             inverted = not inverted
