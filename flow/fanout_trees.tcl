@@ -121,7 +121,7 @@ proc flatten_net {net prefix} {
       }
     }
     set inverter [place_new_inst [[ord::get_db] findMaster sg13g2_inv_2] ${prefix}_inverted $location]
-    set inverted_net [create_net ${prefix}_inverted]
+    set inverted_net [create_net ${prefix}_inverted_net]
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $inverted_net
     foreach iterm $inverted {
