@@ -21,7 +21,7 @@ FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_
 LAST_NETLIST := $(DESIGN_BUILD)/final.v
 
 .PHONY: all synth floorplan place cts route gds spef equivalence scan-sim reset-sim cases check-cases check-place \
-  check-route check-clock ci clean FORCE
+  check-route check-clock sources check-sources ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -157,6 +157,18 @@ check-route: route
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
+
+# IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps. sources
+# writes the committed file; check-sources fails when the routed design no longer gives it.
+sources: $(DESIGN_BUILD)/final.def
+	python3 scripts/power_sources.py $(DESIGN_BUILD)/final.def -o signoff/dfe.sources.toml
+
+check-sources: $(DESIGN_BUILD)/final.def
+	python3 scripts/power_sources.py $(DESIGN_BUILD)/final.def -o $(DESIGN_BUILD)/power_sources.toml
+	tail -n +2 $(DESIGN_BUILD)/power_sources.toml > $(DESIGN_BUILD)/power_sources.body
+	tail -n +2 signoff/dfe.sources.toml > $(DESIGN_BUILD)/power_sources.committed
+	cmp $(DESIGN_BUILD)/power_sources.body $(DESIGN_BUILD)/power_sources.committed || \
+	  { echo "FAIL signoff/dfe.sources.toml differs from the routed design's feed points: run make sources"; exit 1; }
 
 # Routed clock trees within their insertion and skew limits, on extracted wires at both corners
 check-clock: $(CLOCK_REPORTS)

@@ -1,4 +1,4 @@
-include = "signoff/dfe.limits.toml"
+include = ["signoff/dfe.limits.toml", "signoff/dfe.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -131,3 +131,10 @@ needs = ["build/dfe/clock/routed_slow.rpt", "build/dfe/clock/routed_fast.rpt"]
 build = "python3 tests/faults/late_routed_clock.py build/dfe/clock/routed_slow.rpt"
 command = "python3 scripts/check_routed_clock.py build/dfe/clock/routed_slow.rpt build/dfe/clock/routed_fast.rpt"
 says = "FAIL slow clk: insertion"
+
+[[fault]]
+name = "ground_straps_lost"
+needs = ["build/dfe/final.def"]
+build = "python3 tests/faults/ground_straps_lost.py build/dfe/final.def"
+command = "python3 scripts/power_sources.py build/dfe/final.def -o /dev/null"
+says = "FAIL VSS: no TopMetal1 strap"
