@@ -151,6 +151,85 @@ check-place: place
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/6_detail_place.odb.log signoff/pending
 	signoff run signoff/dfe.toml --early $(DESIGN_BUILD)/6_detail_place.def
 
+# Hand-off views from the routed database, and their read-back in the router and the timer
+HANDOFF := $(DESIGN_BUILD)/handoff
+HANDOFF_WORK := $(DESIGN_BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_ROUTED := $(DESIGN_BUILD)/final.odb
+HANDOFF_SPEF = $(DESIGN_BUILD)/spef/final_$(1).spef
+HANDOFF_VIEWS := $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/grade.tcl \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/dfe_%.sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/dfe_$(mode)_%.lib))
+
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/dfe.gds: $(DESIGN_BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/grade.tcl: flow/grade.tcl
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dfe_%.spef: $(DESIGN_BUILD)/spef/final_%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Abstract, and the netlists with and without physical-only cells beside it
+$(HANDOFF)/dfe.lef: $(HANDOFF_ROUTED) FORCE
+	$(call when_changed,$@,$(HANDOFF_ROUTED) flow/handoff.tcl $(FLOW_COMMON) tools/tools.mk,THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
+	  STAGE_INPUT=$(HANDOFF_ROUTED) STAGE_OUTPUT=$@ $(LAYOUT) flow/handoff.tcl)
+
+# Constraints of each mode as the chip takes them. Arguments: mode.
+define handoff_sdc
+$(HANDOFF)/dfe_$(1).sdc: $(HANDOFF_ROUTED) $(call HANDOFF_SPEF,slow) $(call HANDOFF_SPEF,fast) FORCE
+	$$(call when_changed,$$@,$(HANDOFF_ROUTED) $(call HANDOFF_SPEF,slow) $(call HANDOFF_SPEF,fast) flow/handoff_sdc.tcl $$(FLOW_COMMON) $$(CONSTRAINTS) tools/tools.mk,THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
+	  STAGE_INPUT=$(HANDOFF_ROUTED) SPEF_SLOW=$(call HANDOFF_SPEF,slow) SPEF_FAST=$(call HANDOFF_SPEF,fast) SDC_FILE=constraints/$(1).sdc STAGE_OUTPUT=$$@ $$(LAYOUT) flow/handoff_sdc.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# Timing model of each mode at each corner, one corner a session. Arguments: mode, corner.
+define handoff_model
+$(HANDOFF)/dfe_$(1)_$(2).lib: $(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) FORCE
+	$$(call when_changed,$$@,$(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) flow/handoff_timing.tcl flow/grade.tcl $$(CONSTRAINTS) tools/tools.mk,THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT),\
+	  STAGE_INPUT=$(HANDOFF_ROUTED) SPEF_FILE=$(call HANDOFF_SPEF,$(2)) SDC_FILE=constraints/$(1).sdc MODE=$(1) CORNER=$(2) \
+	  VIEWS_SDC=$(HANDOFF_WORK)/views_$(1)_$(2).sdc STAGE_OUTPUT=$$@ $$(LAYOUT) flow/handoff_timing.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Read-back: the abstract and each model in a small top, routed once, and the netlist and SPEF under the delivered
+# constraints, under the models' own and under zero port budgets
+HANDOFF_READBACK := $(HANDOFF_WORK)/readback
+
+check-handoff: handoff
+	rm -rf $(HANDOFF_READBACK)
+	mkdir -p $(HANDOFF_READBACK)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  route=$$([ $$mode-$$corner = func-slow ] && echo 1 || echo 0); \
+	  echo "read-back of the $$mode model at $$corner"; \
+	  HANDOFF_DIR=$(HANDOFF) MODE=$$mode CORNER=$$corner ROUTE=$$route REPORT=$(HANDOFF_READBACK)/top_$${mode}_$$corner.txt \
+	    $(LAYOUT) flow/handoff_check_top.tcl > $(HANDOFF_READBACK)/top_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_READBACK)/top_$${mode}_$$corner.log; exit 1; }; \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner SDC_FILE=$(HANDOFF)/dfe_$$mode.sdc PROBE=1 \
+	    REPORT=$(HANDOFF_READBACK)/probe_flat_$${mode}_$$corner.txt \
+	    $(LAYOUT) flow/handoff_check_flat.tcl > $(HANDOFF_READBACK)/probe_flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_READBACK)/probe_flat_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "read-back of the netlist and SPEF at $$corner"; \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner SDC_FILE=$(HANDOFF)/dfe_func.sdc PROBE=0 \
+	    REPORT=$(HANDOFF_READBACK)/flat_func_$$corner.txt \
+	    $(LAYOUT) flow/handoff_check_flat.tcl > $(HANDOFF_READBACK)/flat_func_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_READBACK)/flat_func_$$corner.log; exit 1; }; \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner SDC_FILE=$(HANDOFF_WORK)/views_func_$$corner.sdc PROBE=0 \
+	    REPORT=$(HANDOFF_READBACK)/flat_views_func_$$corner.txt \
+	    $(LAYOUT) flow/handoff_check_flat.tcl > $(HANDOFF_READBACK)/flat_views_func_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_READBACK)/flat_views_func_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_handoff.py $(HANDOFF) --design-build $(DESIGN_BUILD) --readback $(HANDOFF_READBACK)
+
 # Continuous integration
 # Routed design: no router violation, clock trees within their limits, no unlisted negative setup slack
 check-route: route
@@ -179,6 +258,7 @@ ci: check-cases
 	$(MAKE) check-place
 	$(MAKE) check-route
 	$(MAKE) check-clock
+	$(MAKE) check-handoff
 	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
 	$(MAKE) equivalence
 

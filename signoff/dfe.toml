@@ -138,3 +138,24 @@ needs = ["build/dfe/final.def"]
 build = "python3 tests/faults/ground_straps_lost.py build/dfe/final.def"
 command = "python3 scripts/power_sources.py build/dfe/final.def -o /dev/null"
 says = "FAIL VSS: no TopMetal1 strap"
+
+[[fault]]
+name = "handoff_topmetal2_blocked"
+needs = ["build/dfe/handoff/dfe.lef", "build/dfe/handoff/dfe.v"]
+build = "python3 tests/faults/handoff_topmetal2_blocked.py build/dfe/handoff/dfe.lef"
+command = "python3 scripts/check_handoff.py build/dfe/handoff --only lef"
+says = "FAIL lef: TopMetal2 carries"
+
+[[fault]]
+name = "handoff_arc_dropped"
+needs = ["build/dfe/handoff/dfe.v"]
+build = "python3 tests/faults/handoff_arc_dropped.py build/dfe/handoff/dfe_func_slow.lib"
+command = "python3 scripts/check_handoff.py build/dfe/handoff --only liberty"
+says = "FAIL liberty func slow: input s_axis_tvalid"
+
+[[fault]]
+name = "handoff_model_drift"
+needs = ["build/dfe/handoff/dfe.v"]
+build = "python3 tests/faults/handoff_model_drift.py build/dfe/handoff_work/readback/probe_model_func_slow.txt"
+command = "python3 scripts/check_handoff.py build/dfe/handoff --only readback --readback build/dfe/handoff_work/readback"
+says = "FAIL model func slow: late at m_axis_tvalid"
