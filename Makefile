@@ -21,7 +21,7 @@ FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_
 LAST_NETLIST := $(DESIGN_BUILD)/final.v
 
 .PHONY: all synth floorplan place cts route gds spef equivalence scan-sim reset-sim cases check-cases check-place \
-  check-route check-clock sources check-sources ci clean FORCE
+  check-floorplan check-route check-clock sources check-sources netlist-sim signoff ci clean FORCE
 all: place
 
 # A step runs only when the content of its inputs or its settings has changed since its target was made. The sum
@@ -146,8 +146,10 @@ check-cases:
 	done
 
 # Placed design against the floorplan, scan and timing targets
-check-place: place
+check-floorplan: place
 	python3 scripts/check_floorplan.py $(DESIGN_BUILD)/6_detail_place.def
+
+check-place: check-floorplan
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/6_detail_place.odb.log signoff/pending
 	signoff run signoff/dfe.toml --early $(DESIGN_BUILD)/6_detail_place.def
 
@@ -230,12 +232,32 @@ check-handoff: handoff
 	done
 	python3 scripts/check_handoff.py $(HANDOFF) --design-build $(DESIGN_BUILD) --readback $(HANDOFF_READBACK)
 
-# Continuous integration
-# Routed design: no router violation, clock trees within their limits, no unlisted negative setup slack
-check-route: route
+# Routed design: no router violation, clock trees within their limits, no unlisted negative setup slack,
+# every net routed and joined, supply pins on their grid, clock trunks on their rule
+check-route: route $(DESIGN_BUILD)/final.def
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
+	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def
+	python3 scripts/check_clock_trunks.py $(DESIGN_BUILD)/final.def signoff/pending
+
+# Bench cases on the routed netlist with the slow corner's delays
+# The SDF does not depend on the layout targets, as scan-sim does not, so that a damaged copy of the
+# netlist is simulated as it is.
+NETLIST_CASES ?= move move_reset placement workload
+NETLIST_SIM := $(DESIGN_BUILD)/netlist_sim
+
+$(DESIGN_BUILD)/final_slow.sdf: FORCE
+	@test -e $(DESIGN_BUILD)/spef/final_slow.spef || { echo "$(DESIGN_BUILD)/spef/final_slow.spef is missing: run make spef first"; exit 1; }
+	$(call when_changed,$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/final_slow.spef flow/write_sdf.tcl \
+	  $(FLOW_COMMON) tools/tools.mk $(CONSTRAINTS),THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
+	  SPEF=$(DESIGN_BUILD)/spef/final_slow.spef STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$@ \
+	  $(LAYOUT) flow/write_sdf.tcl)
+
+netlist-sim: $(DESIGN_BUILD)/final_slow.sdf
+	@test -e $(DESIGN_BUILD)/final.v || { echo "$(DESIGN_BUILD)/final.v is missing: run make gds first"; exit 1; }
+	TIMED_SIMULATION=$(TIMED_SIMULATION) tests/netlist/run.sh $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final_slow.sdf \
+	  $(NETLIST_SIM) $(NETLIST_CASES)
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps. sources
 # writes the committed file; check-sources fails when the routed design no longer gives it.
@@ -253,14 +275,38 @@ check-sources: $(DESIGN_BUILD)/final.def
 check-clock: $(CLOCK_REPORTS)
 	python3 scripts/check_routed_clock.py $(CLOCK_REPORTS)
 
+# Continuous integration
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants,goals
 	$(MAKE) check-place
 	$(MAKE) check-route
 	$(MAKE) check-clock
 	$(MAKE) check-handoff
+	$(MAKE) check-sources
 	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
 	$(MAKE) equivalence
+
+# Sign-off: the whole design rebuilt to GDS, every check of the sign-off command, then the project's own
+# checks of what it does not measure. Every part runs; the target fails when any of them fails.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-sources
+
+# The timed netlist runs take over an hour on single threads, so they go beside the sign-off run.
+signoff:
+	$(MAKE) gds spef
+	@status=0; \
+	( $(MAKE) netlist-sim > $(DESIGN_BUILD)/netlist_sim.log 2>&1; echo $$? > $(DESIGN_BUILD)/netlist_sim.status ) & \
+	signoff run signoff/dfe.toml $(SIGNOFF_ARGS) 2>&1 | tee $(DESIGN_BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(DESIGN_BUILD)/signoff.log || { echo "FAIL the sign-off verdict is not SIGNOFF PASS"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "FAIL make $$check"; status=1; }; \
+	done; \
+	wait; \
+	tail -n 8 $(DESIGN_BUILD)/netlist_sim.log; \
+	[ "$$(cat $(DESIGN_BUILD)/netlist_sim.status)" = 0 ] || { echo "FAIL make netlist-sim"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks pass"; \
+	else echo "make signoff: FAIL"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(DESIGN_BUILD)

@@ -141,10 +141,8 @@ report_worst_slack -min
 report_tns -min
 
 # Long nets
-# The reset tree that placement buffered has drivers whose loads lie up to 1,200 um apart, and routed,
-# these nets break the 0.8 ns transition limit. Nets are cut at 350 um, which a small buffer drives
-# within the limit at the slow corner.
-# The repair estimate of wire load reads lower than extraction, so slew and load keep a margin.
+# Nets are cut at 350 um, which a small buffer drives within the 0.8 ns transition limit at the slow
+# corner. The repair estimate of wire load reads lower than extraction, so slew and load keep a margin.
 repair_design -max_wire_length 350 -slew_margin 30 -cap_margin 20
 
 # Repair at both corners

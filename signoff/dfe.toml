@@ -159,3 +159,38 @@ needs = ["build/dfe/handoff/dfe.v"]
 build = "python3 tests/faults/handoff_model_drift.py build/dfe/handoff_work/readback/probe_model_func_slow.txt"
 command = "python3 scripts/check_handoff.py build/dfe/handoff --only readback --readback build/dfe/handoff_work/readback"
 says = "FAIL model func slow: late at m_axis_tvalid"
+
+[[fault]]
+name = "unrouted_net"
+needs = ["build/dfe/final.def"]
+build = "python3 tests/faults/unrouted_net.py build/dfe/final.def"
+command = "python3 scripts/check_routed.py build/dfe/final.def"
+says = "FAIL unrouted nets"
+
+[[fault]]
+name = "supply_pin_unconnected"
+needs = ["build/dfe/final.def"]
+build = "python3 tests/faults/supply_pin_unconnected.py build/dfe/final.def"
+command = "python3 scripts/check_routed.py build/dfe/final.def"
+says = "FAIL supply pins"
+
+[[fault]]
+name = "router_violation"
+needs = ["build/dfe/9_detail_route.odb.log"]
+build = "python3 tests/faults/router_violation.py build/dfe/9_detail_route.odb.log"
+command = "grep -q '^router violations: 0$' build/dfe/9_detail_route.odb.log || { grep '^router violations' build/dfe/9_detail_route.odb.log; exit 1; }"
+says = "router violations: 1"
+
+[[fault]]
+name = "trunk_rule_removed"
+needs = ["build/dfe/final.def"]
+build = "python3 tests/faults/trunk_rule_removed.py build/dfe/final.def"
+command = "python3 scripts/check_clock_trunks.py build/dfe/final.def signoff/pending"
+says = "trunk nets without the rule clock_trunk"
+
+[[fault]]
+name = "routed_tdata_bit_inverted"
+needs = ["build/dfe/final.v", "build/dfe/final.odb", "build/dfe/spef/final_slow.spef"]
+build = "python3 tests/faults/tdata_bit_inverted.py build/dfe/final.v"
+command = "make netlist-sim NETLIST_CASES=workload"
+says = "symbol 0 is 0x1ccb/00, expected 0x1cc3/00"

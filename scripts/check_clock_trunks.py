@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+"""Holds the clock trunks of a routed DEF to the double-width, double-spacing rule on Metal4 and Metal5."""
+
+import sys
+import time
+from pathlib import Path
+
+from check_routed import (CheckError, def_statements, place_rect, read_component, read_lef, read_net, read_pin,
+                          read_rule, view_paths)
+
+CLOCK_PORTS = ["clk", "aclk"]
+RULE = "clock_trunk"
+TRUNK_LAYERS = ["Metal4", "Metal5"]
+PENDING_KEY = "clock_trunk_layers"
+
+# Allowed near a pin: the router reaches a buffer's Metal1 pin through a via stack with short landing
+# wires on Metal1 to Metal3, and tapers the last stretch of a trunk wire to the default width. Wires,
+# patches and vias that are off Metal4 and Metal5, or tapered, pass when they lie wholly within 2 um
+# (about four routing tracks) of a pin shape of their own net, and fail anywhere else.
+PIN_REACH = 2000
+
+
+def is_buffer(macro):
+    """Buffers, inverters and delay cells: one signal input and one signal output."""
+    pins = [pin for pin in macro["pins"].values() if pin["use"] not in ("POWER", "GROUND")]
+    return len(pins) == 2 and sorted(pin["direction"] for pin in pins) == ["INPUT", "OUTPUT"]
+
+
+def is_clock_gate(macro):
+    return "GCLK" in macro["pins"] and "CLK" in macro["pins"]
+
+
+def read_pending(path):
+    if path is None or not path.is_file():
+        return False
+    return any(line.split()[:1] == [PENDING_KEY] for line in path.read_text().splitlines())
+
+
+def microns(value):
+    return value / 1000.0
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_clock_trunks.py ROUTED_DEF [PENDING]")
+    def_path = Path(sys.argv[1])
+    pending = Path(sys.argv[2]) if len(sys.argv) == 3 else None
+    started = time.monotonic()
+    try:
+        failures = check(def_path, read_pending(pending))
+    except CheckError as error:
+        failures = [f"input: {error}"]
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{def_path}: {time.monotonic() - started:.0f} s")
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+def check(def_path, layers_pending):
+    layers, vias, macros = read_lef(view_paths())
+
+    # Connections of every net; the wiring of every net is read, and that of the clock nets kept
+    rules = {}
+    components = {}
+    block_pins = {}
+    connections = {}
+    clock_nets = {}
+    for section, tokens, line in def_statements(def_path):
+        try:
+            if section == "NONDEFAULTRULES":
+                name, rule = read_rule(tokens)
+                rules[name] = rule
+            elif section == "COMPONENTS":
+                name, master, placement = read_component(tokens)
+                if master not in macros:
+                    raise CheckError(f"{def_path}:{line}: no LEF view of {master}")
+                components[name] = (master, placement)
+            elif section == "PINS":
+                name, net, use, shapes = read_pin(tokens)
+                block_pins[name] = (net, shapes)
+            elif section == "NETS":
+                name, pins, attributes, paths = read_net(tokens)
+                for instance, pin in pins:
+                    if instance == "PIN":
+                        continue
+                    if instance not in components or pin not in macros[components[instance][0]]["pins"]:
+                        raise CheckError(f"{def_path}:{line}: net {name} names the unknown pin {instance}/{pin}")
+                connections[name] = pins
+                if attributes.get("USE") == "CLOCK" or "NONDEFAULTRULE" in attributes:
+                    clock_nets[name] = (attributes, paths)
+        except (ValueError, IndexError) as error:
+            raise CheckError(f"{def_path}:{line}: unparsed {section or 'header'} statement ({error})") from None
+
+    # The rule: twice the technology's width and spacing on the trunk layers
+    failures = []
+    if RULE not in rules:
+        raise CheckError(f"{def_path}: no non-default rule {RULE}")
+    for layer in TRUNK_LAYERS:
+        values = rules[RULE].get(layer, {})
+        width, spacing = 2 * layers[layer]["width"], 2 * layers[layer]["spacing"]
+        if values.get("WIDTH") != width or values.get("SPACING") != spacing:
+            failures.append(f"rule {RULE}: {layer} width {values.get('WIDTH')} and spacing {values.get('SPACING')} nm, "
+                            f"expected {width} and {spacing}")
+
+    # Tree nets from the clock ports, through buffers, inverters and clock gates
+    drivers = {}
+    for net, pins in connections.items():
+        for instance, pin in pins:
+            if instance != "PIN" and macros[components[instance][0]]["pins"][pin]["direction"] == "OUTPUT":
+                drivers[(instance, pin)] = net
+
+    def passes(instance, pin):
+        """The net that a tree cell drives from this input, or None."""
+        macro = macros[components[instance][0]]
+        if is_buffer(macro) and macro["pins"][pin]["direction"] == "INPUT":
+            output = next(name for name, data in macro["pins"].items() if data["direction"] == "OUTPUT")
+            return drivers.get((instance, output))
+        if is_clock_gate(macro) and pin == "CLK":
+            return drivers.get((instance, "GCLK"))
+        return None
+
+    tree = []
+    trunks = []
+    waiting = []
+    for port in CLOCK_PORTS:
+        if port not in block_pins or block_pins[port][0] not in connections:
+            raise CheckError(f"{def_path}: no net on the clock port {port}")
+        waiting.append(block_pins[port][0])
+    while waiting:
+        net = waiting.pop()
+        if net in tree:
+            continue
+        tree.append(net)
+        loads = [(instance, pin) for instance, pin in connections[net]
+                 if instance != "PIN" and macros[components[instance][0]]["pins"][pin]["direction"] != "OUTPUT"]
+        followed = [passes(instance, pin) for instance, pin in loads]
+        waiting.extend(next_net for next_net in followed if next_net is not None)
+        if loads and all(instance_net is not None for instance_net in followed):
+            trunks.append(net)
+    if not trunks:
+        raise CheckError(f"{def_path}: the clock trees hold no trunk nets")
+
+    # Wiring of each trunk net
+    untagged = []
+    unrouted = []
+    offenders = []
+    wire_count = 0
+    via_count = 0
+    for net in trunks:
+        if net not in clock_nets:
+            untagged.append(net)
+            continue
+        attributes, paths = clock_nets[net]
+        pins = connections[net]
+        if attributes.get("NONDEFAULTRULE") != RULE:
+            untagged.append(net)
+        if not paths:
+            unrouted.append(net)
+            continue
+        reach = []
+        for instance, pin in pins:
+            if instance == "PIN":
+                shapes = block_pins[pin][1]
+            else:
+                master, placement = components[instance]
+                shapes = [(layer, place_rect(rect, placement[2], placement[:2], macros[master]["size"]))
+                          for layer, rect in macros[master]["pins"][pin]["shapes"]]
+            reach.extend((rect[0] - PIN_REACH, rect[1] - PIN_REACH, rect[2] + PIN_REACH, rect[3] + PIN_REACH)
+                         for _, rect in shapes)
+
+        def near_pin(box):
+            return any(box[0] >= area[0] and box[1] >= area[1] and box[2] <= area[2] and box[3] <= area[3]
+                       for area in reach)
+
+        bad = []
+        tagged = attributes.get("NONDEFAULTRULE") == RULE
+        for path in paths:
+            previous = None
+            layer = path["layer"]
+            for item in path["items"]:
+                on_rule = layer in TRUNK_LAYERS and not path["taper"] and tagged
+                if item[0] == "point":
+                    if previous is not None:
+                        wire_count += 1
+                        box = (min(previous[0], item[1]), min(previous[1], item[2]),
+                               max(previous[0], item[1]), max(previous[1], item[2]))
+                        if not on_rule and not near_pin(box):
+                            bad.append((box[2] - box[0] + box[3] - box[1], layer, path["taper"], box))
+                    previous = item[1:3]
+                elif item[0] == "rect":
+                    wire_count += 1
+                    if not on_rule and not near_pin(item[1:]):
+                        bad.append((0, layer, path["taper"], item[1:]))
+                else:
+                    via_count += 1
+                    name, _, x, y = item[1:]
+                    metals = [via_layer for via_layer, _ in vias.get(name, []) if layers[via_layer]["type"] == "ROUTING"]
+                    if not metals:
+                        raise CheckError(f"{def_path}: net {net} uses the unknown via {name}")
+                    if any(metal not in TRUNK_LAYERS for metal in metals) and not near_pin((x, y, x, y)):
+                        bad.append((0, f"{name} via", False, (x, y, x, y)))
+
+                    # A path that goes on after a via does so on the via's other layer
+                    if layer in metals and len(set(metals)) == 2:
+                        layer = next(metal for metal in metals if metal != layer)
+                    previous = (x, y)
+        if bad:
+            offenders.append((sum(length for length, *_ in bad), net, bad))
+
+    # Summary and verdict
+    offenders.sort(reverse=True)
+    worst = "none"
+    if offenders:
+        length, net, bad = offenders[0]
+        longest = max(bad)
+        where = longest[3]
+        worst = (f"{net}, {len(bad)} pieces and {microns(length):.1f} um of wire, the longest on {longest[1]}"
+                 f"{' tapered' if longest[2] else ''} from ({microns(where[0]):.2f}, {microns(where[1]):.2f}) "
+                 f"to ({microns(where[2]):.2f}, {microns(where[3]):.2f})")
+    print(f"clock trunks: {len(trunks)} of {len(tree)} tree nets, {wire_count} wires and {via_count} vias checked; "
+          f"worst offender {worst}")
+
+    if untagged:
+        failures.append(f"{len(untagged)} trunk nets without the rule {RULE}: {', '.join(sorted(untagged)[:3])}")
+    if unrouted:
+        failures.append(f"{len(unrouted)} trunk nets without wiring: {', '.join(sorted(unrouted)[:3])}")
+    if offenders:
+        total = sum(length for length, *_ in offenders)
+        pieces = sum(len(bad) for *_, bad in offenders)
+        text = (f"{len(offenders)} trunk nets with {pieces} pieces ({microns(total):.1f} um of wire) off "
+                f"{' and '.join(TRUNK_LAYERS)} or under the rule's width, farther than {microns(PIN_REACH):.1f} um from a pin")
+        if layers_pending:
+            print(f"listed as {PENDING_KEY}: {text}")
+        else:
+            failures.append(text)
+    elif layers_pending:
+        print(f"{PENDING_KEY} is listed, but every trunk keeps to the rule; remove the row")
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(main())
