@@ -11,46 +11,221 @@ Clocks
 ``clk`` (125 MHz) and ``aclk`` (62.5 MHz) must come from one source, with
 ``aclk`` divided by two and rising with every other rising edge of
 ``clk``. Paths between the two are timed as synchronous inside the block,
-and the two trees in the block are balanced to each other, so the chip must
-deliver both edges to the block's pins with the same insertion delay. In
-scan shift both pins take the 25 MHz shift clock.
+and the block's ``aclk`` tree is delayed at its root so that both trees
+reach their registers at the same mean time, so the chip must deliver
+both edges to the block's pins aligned. In scan shift both pins take the
+25 MHz shift clock.
+
+The chip balances its own tree against these insertion delays, from the
+pin to the registers and SRAM clock pins, on the routed and extracted
+block (``make check-clock``, run 7; the mean is the sign-off's figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ns)
+     - mean (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow
+     - 1.620 to 2.093
+     - 1.898
+     - 0.473
+   * - ``clk``
+     - fast
+     - 0.712 to 0.894
+     - 0.822
+     - 0.182
+   * - ``aclk``
+     - slow
+     - 1.886 to 1.899
+     - 1.746
+     - 0.013
+   * - ``aclk``
+     - fast
+     - 0.797 to 0.804
+     - 0.734
+     - 0.007
+
+The port budgets of the constraint files count from the register clock
+pin nearest the mean arrival of each tree, so the chip's input and output
+delays at the block's pins are those of the table below.
 
 Resets
 ------
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and each must stay
-low for at least 64 ns (four ``aclk`` periods). Either may be pulsed alone.
-``aresetn`` alone resets only the AXI4-Lite channel logic and leaves the
-symbol stream and the settings untouched, so the chip may reset its
-interconnect without disturbing the equalizer.
+low for at least 64 ns (four ``aclk`` periods). They may be asserted in
+any order, at the same time or alone, and released in any order, because
+each is released inside the block through two synchronizer stages on
+each clock. ``aresetn`` alone resets only the AXI4-Lite channel logic and
+leaves the symbol stream and the settings untouched, so the chip may
+reset its interconnect without disturbing the equalizer.
 
-Streams
--------
+Pins
+----
 
-Neither stream has back-pressure. Timing recovery must not offer samples
-closer than 11 ``clk`` cycles; such samples are dropped and counted. The
-trellis decoder must take a symbol in every cycle in which
-``m_axis_tvalid`` is high, 22 cycles after the sample that completed it,
-and it can align to the sync flags on ``m_axis_tuser``, which mark the
-symbol that they came in with.
+Every signal pin lies at the outline, on Metal3 on the west and east
+edges and on Metal4 on the north and south edges. Positions are the pin
+centres along the edge in um from the lower left corner of the
+2,747.04 x 1,727.46 um outline. Budgets are the input and output delays
+that the block's constraints leave to the chip at the block's pin, after
+the edge of the clock named.
 
-Pins and power
---------------
+.. list-table::
+   :header-rows: 1
 
-Samples and ``scan_in`` enter on the west edge, symbols and ``scan_out``
-leave on the east edge, AXI4-Lite, the clocks and the resets sit on the
-north edge, and ``scan_en`` and ``scan_mode`` on the south edge. Signals
-use Metal1 to Metal5. The block's supply pins are TopMetal1 straps; the
-chip's TopMetal2 straps cross them and feed the block there. TopMetal2
-over the block belongs to the chip. The static IR drop of 2% per rail is
-shared between the block and the chip's grid above it.
+   * - port
+     - edge
+     - layer
+     - position (um)
+     - budget (ns)
+     - clock
+   * - ``s_axis_tdata[15:0]``, ``s_axis_tuser[1:0]``, ``s_axis_tvalid``
+     - west
+     - Metal3
+     - 852.2 to 897.5
+     - input delay 3.2
+     - ``clk``
+   * - ``m_axis_tdata[15:0]``, ``m_axis_tuser[1:0]``, ``m_axis_tvalid``
+     - east
+     - Metal3
+     - 840.0 to 884.9
+     - output delay 3.6
+     - ``clk``
+   * - ``s_axil_*`` inputs
+     - north
+     - Metal4
+     - 1,882.6 to 2,134.6
+     - input delay 7.2
+     - ``aclk``
+   * - ``s_axil_*`` outputs
+     - north
+     - Metal4
+     - 1,911.4 to 2,122.6
+     - output delay 8.0
+     - ``aclk``
+   * - ``clk``, ``aclk``
+     - north
+     - Metal4
+     - 2,147.0, 2,151.8
+     - 
+     - 
+   * - ``rst_n``, ``aresetn``
+     - north
+     - Metal4
+     - 2,156.6, 2,161.4
+     - asynchronous
+     - 
+   * - ``scan_in[9:0]``
+     - west
+     - Metal3
+     - 827.4 to 849.7
+     - input delay 10.0 in shift
+     - both
+   * - ``scan_out[9:0]``
+     - east
+     - Metal3
+     - 96.6 to 1,630.9
+     - output delay 10.0 in shift
+     - both
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - Metal4
+     - 2,689.0, 2,693.8
+     - static in each mode
+     - 
+
+The block's own inputs are driven in its constraints by ``sg13g2_buf_4``
+and its outputs load 20 fF, so the chip should drive and load the pins no
+worse than that.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. They run north to
+south, 5 um wide, with a ``VDD`` strap every 75.6 um from x = 28.31 um and
+a ``VSS`` strap every 75.6 um from x = 66.11 um, so the two nets alternate
+every 37.8 um. TopMetal2 over the block belongs to the chip, and the chip
+feeds the block only through TopVia2 where its TopMetal2 straps cross
+these straps.
+
+We assume that the chip runs horizontal TopMetal2 straps 10 um wide, with
+one strap of each net every 150 um and ``VDD`` and ``VSS`` alternating
+every 75 um, the first ``VDD`` strap centred 37.5 um above the block's
+lower edge. Each crossing then holds a 2 x 5 array of TopVia2 cuts, and
+every TopMetal1 strap is fed about every 150 um (435 crossings on ``VDD``
+and 396 on ``VSS``, written by ``make sources`` into the sign-off's feed
+points). We chose 10 um because TopMetal2 is the kit's thickest metal: at
+that width a chip strap carries about 7 mA of the block's current and
+drops about 3.5 mV across the 2.75 mm block when fed at both ends, against
+about 17 mV at the 2 um minimum (hand estimates). We chose 150 um, twice
+the block's own strap pitch, because it leaves most of TopMetal2 to the
+chip's routing and fill and needs no alignment to the block. With these
+crossings as ideal sources, the static drop inside the block at the
+sustained workload (102.1 mW at 1.2 V) is 0.56 mV on ``VDD`` and 0.55 mV on
+``VSS``, under 0.05% of the supply (run 7). Nearly all of the 2%
+per rail is therefore left to the chip's grid and package. The chip grid
+may be finer or at any offset, but it should give every TopMetal1 strap a
+crossing of its own net at least every 300 um.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
+chip places and routes nothing over the block below TopMetal2. The
+outline includes the block's own ring between its core and its edge, so
+the chip's cells may abut it. The kit's SRAMs inside the block are black
+boxes to the sign-off decks, as they are at the chip.
 
 Test
 ----
 
-``scan_mode`` high holds the block's synchronized resets released and
-``scan_en`` high shifts the ten chains. Both must be low in functional
-mode, and the SRAMs' BIST ports are tied off inside the block.
+Scan shift runs with ``scan_mode`` and ``scan_en`` high and both clock
+pins on the shift clock (25 MHz). ``scan_mode`` high holds the block's
+resets released whatever ``rst_n`` and ``aresetn`` do, so that shift and
+capture are never cut by a reset. Both must be low in functional mode, and the SRAMs' BIST
+ports are tied off inside the block.
+
+The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latches
+   * - 0 to 6
+     - 1,590
+     - none
+   * - 7 and 8
+     - 1,589
+     - none
+   * - 9
+     - 1,589
+     - one (``scan_lockup_9_101``), where the chain passes from the
+       ``aclk`` flops to the ``clk`` flops
+
+The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
+shifts a pattern through all ten chains of the routed netlist in 3,244
+cycles (run 7). No ATPG patterns are delivered.
+
+Not checked
+-----------
+
+- The clock trunk rule of the grade is not met everywhere: 249 of 703
+  trunk nets keep 2.7 mm of their 213 mm of wire off Metal4 and Metal5 or
+  at default width (run 7, listed in ``signoff/pending``).
+- The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
+  IR figure, which feeds the block at ideal crossings.
+- The timed netlist runs use the slow corner only; hold at the fast
+  corner rests on static timing.
+- Crosstalk and electromigration of the signal wires were not analyzed,
+  and the metal density rules were not run.
+- Antenna ratios at the pins count only the block's own wire; the
+  abstract carries them for the chip's antenna check.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Run 2: first placement at CLUSTERS = 3
 ======================================
 
-``make place`` at ``CLUSTERS = 3`` on the commit of this record: synthesis,
+``make place`` at ``CLUSTERS = 3`` at commit 4dd2755: synthesis,
 floorplan, power grid, scan flop swap, global placement, scan stitching
 and detailed placement, at 8 threads, in under two minutes.
 

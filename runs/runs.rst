@@ -32,7 +32,7 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 3.25
    * - :doc:`2 <02-first-placement>`
-     - this record's commit
+     - 4dd2755
      - detailed placement
      - 3
      - 98,718
@@ -64,3 +64,36 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean)
      - 1.84
+   * - :doc:`5 <05-handoff-views>`
+     - 000238b
+     - hand-off views and their read-back
+     - 3
+     - 103,743 (routed, without fill)
+     - +0.203 (netlist with SPEF)
+     - 0.00
+     - +0.057 (netlist with SPEF, fast)
+     - 
+     - 
+     - 1.83
+   * - :doc:`6 <06-mutant-survivors>`
+     - 4cef899
+     - bench, coverage, mutants
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`7 <07-reset-tree-signoff-pass>`
+     - 000238b, recorded at a4cb419
+     - GDS, whole sign-off, SIGNOFF PASS, recorded
+     - 3
+     - 103,743 (routed, without fill)
+     - +0.182 (sign-off)
+     - 0.00
+     - +0.050 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.83
