@@ -277,9 +277,10 @@ check-clock: $(CLOCK_REPORTS)
 
 # Continuous integration
 ci: check-cases
-	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants,goals
+	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) check-place
 	$(MAKE) check-route
+	signoff run signoff/dfe.toml --only bench,placement,goals --out build/signoff/dfe.goals
 	$(MAKE) check-clock
 	$(MAKE) check-handoff
 	$(MAKE) check-sources
