@@ -288,13 +288,14 @@ ci: check-cases
 	$(MAKE) equivalence
 
 # Sign-off: the whole design rebuilt to GDS, every check of the sign-off command, then the project's own
-# checks of what it does not measure. Every part runs; the target fails when any of them fails.
+# checks of what it does not measure. Every part runs; the target fails when any of them fails. The
+# clock reports and the hand-off views come first, because the sign-off's faults damage copies of them.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-sources
 
 # The timed netlist runs take over an hour on single threads, so they go beside the sign-off run.
 signoff:
-	$(MAKE) gds spef
+	$(MAKE) gds spef $(CLOCK_REPORTS) check-handoff
 	@status=0; \
 	( $(MAKE) netlist-sim > $(DESIGN_BUILD)/netlist_sim.log 2>&1; echo $$? > $(DESIGN_BUILD)/netlist_sim.status ) & \
 	signoff run signoff/dfe.toml $(SIGNOFF_ARGS) 2>&1 | tee $(DESIGN_BUILD)/signoff.log; \
