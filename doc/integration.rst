@@ -222,6 +222,8 @@ Not checked
   IR figure, which feeds the block at ideal crossings.
 - The timed netlist runs use the slow corner only; hold at the fast
   corner rests on static timing.
+- The kit's extra DRC rules found no marker on an earlier layout (run 4),
+  but their run on the released layout was stopped partway (run 8).
 - Crosstalk and electromigration of the signal wires were not analyzed,
   and the metal density rules were not run.
 - Antenna ratios at the pins count only the block's own wire; the

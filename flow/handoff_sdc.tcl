@@ -12,8 +12,8 @@ set text [read $source_file]
 close $source_file
 
 # Port budgets
-# The mode's constraints place them after the mean clock arrival through a helper of the sign-off tool, which the
-# chip does not have. The register clock pin that the helper picks with both corners loaded is written in.
+# The mode's constraints place them after the mean clock arrival through a procedure of the sign-off tool, which the
+# chip does not have. The register clock pin that the procedure picks with both corners loaded is written in.
 set found [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $text]
 if {![llength $found]} {
   error "$::env(SDC_FILE) names no at_mean_arrival budget"

@@ -142,5 +142,5 @@ Not checked
 -----------
 
 The kit's extra DRC rules are not in this run (``[decks] extra_rules =
-false``); run 8 records them. The timed netlist runs cover the slow corner
+false``); run 8 says how far they got on this layout. The timed netlist runs cover the slow corner
 only, so hold at the fast corner rests on static timing.

@@ -97,3 +97,14 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean)
      - 1.83
+   * - :doc:`8 <08-release>`
+     - 3716397
+     - fresh clone, ``make signoff`` under ``--release``, SIGNOFF PASS
+     - 3
+     - 103,743 (routed, without fill)
+     - +0.182 (sign-off)
+     - 0.00
+     - +0.050 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.83

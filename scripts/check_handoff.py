@@ -418,7 +418,7 @@ def check_copies(handoff, design_build):
         if not text.startswith(f"# dfe {mode} mode"):
             problems.append("no header")
         if "/opt/signoff" in text or "at_mean_arrival" in text:
-            problems.append("it still needs the sign-off tool's helper")
+            problems.append("it still needs the sign-off tool's procedure")
         if "source [file join [file dirname [info script]] grade.tcl]" not in text:
             problems.append("it does not source the grade beside it")
         if not re.search(r"^set_propagated_clock \[all_clocks\]$", text, re.M):
