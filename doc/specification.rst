@@ -357,6 +357,65 @@ from ``scan_in[9:0]`` on the west edge to ``scan_out[9:0]`` on the east.
 cluster's lanes write in one lane cycle, so 11 a cluster), one per
 window, and the same for the forward filter.
 
+Power grid
+----------
+
+The grid is on Metal5 and TopMetal1 above the Metal1 rails of the rows.
+TopMetal1 straps run north to south and are the block's supply pins.
+Metal5 straps run west to east across them, and each rail is joined to
+the TopMetal1 straps of its net by a via stack. The upright SRAMs get
+Metal5 straps of their own across their Metal4 supply pins, and the two
+turned ones are joined from TopMetal1 straight down to Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - joined by
+   * - Metal1
+     - west to east
+     - 0.44 um (rail)
+     - 7.56 um (every other row edge)
+     - a Via1 to TopVia1 stack at each TopMetal1 strap of its net
+   * - Metal5
+     - west to east
+     - 2.0 um
+     - 75.6 um, centred on a rail of its own net
+     - five TopVia1 cuts at each TopMetal1 strap of its net
+   * - TopMetal1
+     - north to south
+     - 5.0 um
+     - 75.6 um, ``VDD`` and ``VSS`` 37.8 um apart
+     - the chip's TopMetal2 straps
+
+The sizes come from the current, from electromigration and from the tracks
+that the straps take. The block draws about 100 mW, or 95 mA at 1.08 V,
+spread over 4.65 mm2 of core (20 mA/mm2), so one 75.6 x 75.6 um cell of
+the grid draws 0.12 mA. A Metal1 rail feeds a band one row high and is
+fed every 75.6 um, so it carries under 6 uA, against 0.44 mA for its width
+at the technology's limit of 1 mA/um. Its drop between two stacks is below
+0.1 mV.
+
+A Metal5 strap carries at most the current of its cell, 0.12 mA, for which
+0.06 um of width would do at the limit of 2 mA/um. We take 2.0 um: it
+leaves the strap a resistance of 3.9 ohm between two TopMetal1 straps,
+and a crossing with a 5.0 um TopMetal1 strap then holds one row of five
+TopVia1 cuts, over the two cuts that the kit asks of a wire 1.4 um wide.
+Five cuts carry 7 mA at 1.4 mA a cut. The technology file gives these
+limits without a temperature. We apply them at 125 C without a further
+derate, since every figure above stays 30 times or more below its limit.
+
+A 2.0 um strap and its spacing block seven of the 0.42 um Metal5 tracks.
+With one strap of each net every 75.6 um, the grid takes 14 of 180
+horizontal tracks (8%), and leaves signals and the clock trunks, which
+need three tracks each at double width and spacing, the rest. Each strap
+lies on a rail of its own net, so that the rails' via stacks next to it,
+which belong to the other net, keep 2.5 um of Metal5 spacing. The
+measured drop is in the run records.
+
 Grade
 -----
 

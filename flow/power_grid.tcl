@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs
+# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, Metal5 straps over the SRAMs
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -67,6 +67,28 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset \
   -spacing [expr {$top_pitch / 2 - $top_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the TopMetal1 straps
+# Each strap lies on a rail of its own net, so that the rails' via stacks to TopMetal1 land
+# clear of the other net's straps. They form a grid of their own: in the rails' grid each
+# rail is expected to reach Metal5, and the rails between the straps fail as open channels.
+set row_height 3.78
+set metal5_pitch $top_pitch
+set metal5_width 2.0
+set first_row [lindex [$block getRows] 0]
+set first_row_y [expr {double([[$first_row getBBox] yMin]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+if {[$first_row getOrient] in {R0 MY}} {
+  set vdd_rail [expr {$first_row_y + $row_height}]
+} else {
+  set vdd_rail $first_row_y
+}
+set metal5_offset [expr {fmod($vdd_rail - $core_bottom, 2 * $row_height)}]
+define_pdn_grid -name core_metal5 -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset \
+  -spacing [expr {9 * $row_height - $metal5_width}] -starts_with POWER
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
+puts [format "power grid: Metal5 VDD straps from %.2f um at a pitch of %.1f um" [expr {$core_bottom + $metal5_offset}] $metal5_pitch]
 
 # Upright macros: Metal5 straps across the Metal4 pins
 # A 20 um pitch puts two straps of each net over the 47 um periphery band of the 256x32.

@@ -20,6 +20,11 @@ CHAIN_COUNT = 10
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
+# Grid: rails on Metal1, straps on Metal5 and TopMetal1, each net once a pitch
+RAIL_LAYER = "Metal1"
+STRAP_LAYERS = {"Metal5": ("horizontal", 2.0), "TopMetal1": ("vertical", 5.0)}
+STRAP_PITCH = 75.6
+SUPPLY_NETS = ["VDD", "VSS"]
 PLAN_CORE_WIDTH = 2805.0
 AXIL_SPAN = (1900.0, 2200.0)
 SYNC_FIRST_STAGE = "first_stage"
@@ -153,7 +158,7 @@ def statements(tokens, start):
 def read_def(path):
     tokens = tokenize(path)
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
-              "route_layers": set(), "die": None, "units": None}
+              "special_wires": [], "route_layers": set(), "die": None, "units": None}
     index = 0
     simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
               "TRACKS", "GCELLGRID", "TECHNOLOGY", "HISTORY"}
@@ -280,9 +285,39 @@ def read_entry(section, words, design, path, number):
                 design["route_layers"].add(rest[position + 1])
         design["nets"][name] = connections
     elif section == "SPECIALNETS":
+        net = unescape(words[1])
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(words):
                 design["special_layers"].add(words[position + 1])
+                design["special_wires"].append(read_special_wire(net, words, position + 1, path, number))
+
+
+def read_special_wire(net, words, index, path, number):
+    """One wire of special wiring: net, layer, width, shape and its points; a via has no points."""
+    try:
+        layer, width = words[index], float(words[index + 1])
+    except (IndexError, ValueError):
+        raise CheckError(f"{path}:{number}: unparsed special wire of {net}") from None
+    index += 2
+    shape = None
+    points = []
+    previous = None
+    while index < len(words) and words[index] not in ("NEW", ";"):
+        word = words[index]
+        if word == "+" and index + 1 < len(words) and words[index + 1] == "SHAPE":
+            shape = words[index + 2]
+            index += 3
+        elif word == "(":
+            values = words[index + 1:index + 3]
+            if len(values) < 2 or words[index + 3] != ")":
+                raise CheckError(f"{path}:{number}: unparsed point in a special wire of {net}")
+            point = tuple(float(v) if v != "*" else previous[axis] for axis, v in enumerate(values))
+            points.append(point)
+            previous = point
+            index += 4
+        else:
+            index += 1
+    return {"net": net, "layer": layer, "width": width, "shape": shape, "points": points}
 
 
 def box_of(component, macros, units):
@@ -475,7 +510,59 @@ def check_design(design, macros, report):
     report.check("chip layer", CHIP_LAYER not in design["special_layers"],
                  f"supply layers {sorted(design['special_layers'])}")
 
+    check_grid(design, core, list(block_boxes.values()), report)
     check_chains(design, macros, report)
+
+
+def check_grid(design, core, block_boxes, report):
+    units = design["units"]
+    wires = [w for w in design["special_wires"] if w["net"] in SUPPLY_NETS and len(w["points"]) == 2]
+    rails = [w for w in wires if w["shape"] == "FOLLOWPIN"]
+    rail_layers = sorted({w["layer"] for w in rails})
+    report.check("grid rails", rail_layers == [RAIL_LAYER], f"rails on {rail_layers}")
+
+    # Straps outside the macros, by layer and net, at their centre lines
+    rail_rows = {net: {round(w["points"][0][1] / units, 2) for w in rails if w["net"] == net} for net in SUPPLY_NETS}
+    straps = [w for w in wires if w["shape"] == "STRIPE" and w["width"] > 0]
+    strap_layers = sorted({w["layer"] for w in straps})
+    report.check("grid strap layers", set(strap_layers) == set(STRAP_LAYERS),
+                 f"straps on {strap_layers} (plan {sorted(STRAP_LAYERS)})")
+    for layer, (direction, width) in STRAP_LAYERS.items():
+        axis = 1 if direction == "horizontal" else 0
+        core_low, core_high = (core[1], core[3]) if axis else (core[0], core[2])
+        expected = int((core_high - core_low) // STRAP_PITCH)
+        lines = {}
+        problems = []
+        for wire in straps:
+            if wire["layer"] != layer:
+                continue
+            (x0, y0), (x1, y1) = [(x / units, y / units) for x, y in wire["points"]]
+            if (y0 != y1) if axis else (x0 != x1):
+                problems.append(f"{wire['net']} strap off the {direction} direction")
+                continue
+            middle = ((x0 + x1) / 2, y0) if axis else (x0, (y0 + y1) / 2)
+            if any(box[0] <= middle[0] <= box[2] and box[1] <= middle[1] <= box[3] for box in block_boxes):
+                continue
+            if abs(wire["width"] / units - width) > 1e-3:
+                problems.append(f"{wire['net']} strap {wire['width'] / units:.2f} um wide")
+            lines.setdefault(wire["net"], set()).add(round(middle[axis], 2))
+        for net in SUPPLY_NETS:
+            centres = sorted(lines.get(net, ()))
+            phases = [round(round(c % STRAP_PITCH, 2) % round(STRAP_PITCH, 2), 2) for c in centres]
+            phase = max(set(phases), key=phases.count) if phases else None
+            on_pitch = [c for c, p in zip(centres, phases) if p == phase]
+            if len(on_pitch) < expected:
+                problems.append(f"{len(on_pitch)} {net} straps at the pitch across the core, plan {expected} or more")
+            # The grid generator adds a strap of its own in a channel between macros that its pitch misses
+            beside = [min(abs(c - box[edge]) for box in block_boxes for edge in ((1, 3) if axis else (0, 2)))
+                      for c in centres if c not in on_pitch]
+            if any(distance > HALO for distance in beside):
+                problems.append(f"{net} straps off the {STRAP_PITCH} um pitch away from the macros")
+            if axis and not set(centres) <= rail_rows[net]:
+                problems.append(f"{net} straps off the rails of {net}")
+        report.check(f"grid {layer} straps", not problems,
+                     f"{sum(len(v) for v in lines.values())} strap lines, {width} um wide, one a net every "
+                     f"{STRAP_PITCH} um" + (f": {'; '.join(problems[:3])}" if problems else ""))
 
 
 def check_chains(design, macros, report):

@@ -133,6 +133,13 @@ command = "python3 scripts/check_routed_clock.py build/dfe/clock/routed_slow.rpt
 says = "FAIL slow clk: insertion"
 
 [[fault]]
+name = "metal5_straps_lost"
+needs = ["build/dfe/6_detail_place.def"]
+build = "python3 tests/faults/metal5_straps_lost.py build/dfe/6_detail_place.def"
+command = "python3 scripts/check_floorplan.py build/dfe/6_detail_place.def"
+says = "FAIL grid Metal5 straps"
+
+[[fault]]
 name = "ground_straps_lost"
 needs = ["build/dfe/final.def"]
 build = "python3 tests/faults/ground_straps_lost.py build/dfe/final.def"
