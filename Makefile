@@ -17,7 +17,7 @@ RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail \
   clock_tree route_global route_detail finish
-FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_image.tcl
+FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_image.tcl $(LAYOUT_HOOKS)
 LAST_NETLIST := $(DESIGN_BUILD)/final.v
 
 .PHONY: all synth floorplan place cts route gds spef equivalence scan-sim reset-sim cases check-cases check-place \
@@ -274,6 +274,14 @@ check-sources: $(DESIGN_BUILD)/final.def
 # Routed clock trees within their insertion and skew limits, on extracted wires at both corners
 check-clock: $(CLOCK_REPORTS)
 	python3 scripts/check_routed_clock.py $(CLOCK_REPORTS)
+
+# Surviving mutants of run 6: proofs of mutants 92 and 95 and the readback bench of mutant 10, each with a
+# planted claim that must fail
+MUTANTS_BUILD := build/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	SIMULATION=$(SIMULATION) RTL_FILES="$(RTL_FILES)" tests/mutants/run.sh $(MUTANTS_BUILD)
 
 # Continuous integration
 ci: check-cases

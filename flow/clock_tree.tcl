@@ -94,6 +94,23 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_size 8 -apply_ndr none {*}$tree_args
 report_cts
 
+# clk input buffer
+# The root buffer sits where the tree balances, 150 um along the edge from the pin, and the
+# port's wire to it ran on the die's edge where the trunk rule has no room. A buffer in the top
+# rows below the pin takes the port, so the trunk to the root runs inside the core.
+set clk_port [$block findBTerm clk]
+set clk_pin_box [$clk_port getBBox]
+set core [$block getCoreArea]
+set input_x [expr {double([$clk_pin_box xCenter]) / $dbu}]
+set input_y [expr {double([$core yMax]) / $dbu - 6.0}]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_ports clk]]] \
+  -location [list $input_x $input_y] -buffer_name clk_input -net_name clk_input
+foreach net [$block getNets] {
+  if {[string match clk_input* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # Clock nets above the leaves on Metal4 and Metal5 at double width and spacing
 apply_clock_trunk_rule
 estimate_parasitics -placement
@@ -127,7 +144,7 @@ foreach net [$block getNets] {
 puts [format "aclk root: %d buffers, mean arrival %.3f ns against %.3f for clk" $delay_count $aclk_mean $clk_mean]
 
 # The rule again, for the nets of the new buffers
-apply_clock_trunk_rule
+puts "clock trunks: [apply_clock_trunk_rule] nets"
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -152,6 +169,7 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_connect
+puts "clock trunks after repair: [apply_clock_trunk_rule] nets"
 estimate_parasitics -placement
 
 report_tree "repaired"

@@ -60,6 +60,17 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 proc set_layers {} {
   set_routing_layers -signal Metal1-Metal5
 }
+
+# Layer range of single nets
+# The router's own clock range covers only the clock nets that reach no register, and a clock
+# gate counts as one. A layout tool that keeps single nets to a range overrides this in the hook
+# file of its settings.
+proc keep_net_layers {nets layers} {
+  set_routing_layers -signal Metal1-Metal5 -clock $layers
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_layers
 }

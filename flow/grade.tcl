@@ -55,20 +55,77 @@ proc apply_clock_trunk_rule {} {
       -spacing [concat {*}[lmap layer $trunk_layers { list $layer [dict get $trunk_spacing $layer] }]]
   }
 
-  # Trunk nets: clock nets that reach no clock pin of a register or macro
-  set leaves {}
-  foreach pin [all_registers -clock_pins] {
-    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
-  }
-  set trunks {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [dict exists $leaves [$net getName]] || [$net getITermCount] == 0} continue
-    lappend trunks [$net getName]
-  }
+  # Trunk nets by their place in the trees, whatever the router takes them for
+  set trunks [clock_trunk_nets]
   foreach net $trunks {
     assign_ndr -ndr clock_trunk -net $net
   }
+  keep_net_layers $trunks Metal4-Metal5
+  return [llength $trunks]
+}
 
-  # The router keeps every clock net that reaches no register or macro on these layers
-  set_routing_layers -clock Metal4-Metal5
+# Nets of the clock trees from the clock ports through buffers, inverters and clock gates whose
+# every load is another such cell: the nets above the leaf buffers
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk aclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads 0
+    set passed 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr loads
+      set next [tree_cell_output $iterm]
+      if {$next ne "NULL" && $next ne ""} {
+        incr passed
+        lappend pending $next
+      }
+    }
+    if {$loads > 0 && $passed == $loads} {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}
+
+# The net that a buffer, an inverter or a clock gate drives from this input, or an empty string
+proc tree_cell_output {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    } else {
+      lappend inputs [$mterm getName]
+    }
+  }
+  set pin [[$iterm getMTerm] getName]
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    return [[$inst findITerm [lindex $outputs 0]] getNet]
+  }
+  if {"GCLK" in $outputs && $pin eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return ""
 }

@@ -13,6 +13,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+puts "clock trunks: [apply_clock_trunk_rule] nets"
 detailed_route -output_drc $report_stem.drc.rpt -verbose 1
 global_connect
 

@@ -15,6 +15,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Clock trunks keep their rule and layers, also on buffers that repair adds
+puts "clock trunks: [apply_clock_trunk_rule] nets"
+
 global_route -congestion_report_file $report_stem.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -31,6 +34,7 @@ repair_timing -hold -hold_margin 0.05
 # Buffers that timing repair added need the same slew margin
 repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
+puts "clock trunks after repair: [apply_clock_trunk_rule] nets"
 global_route -end_incremental -congestion_report_file $report_stem.congestion.rpt
 
 # Antennas

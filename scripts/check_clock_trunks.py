@@ -19,6 +19,9 @@ PENDING_KEY = "clock_trunk_layers"
 # (about four routing tracks) of a pin shape of their own net, and fail anywhere else.
 PIN_REACH = 2000
 
+# Wire beyond this distance from every pin is counted apart in the summary
+FAR_REACH = 5000
+
 
 def is_buffer(macro):
     """Buffers, inverters and delay cells: one signal input and one signal output."""
@@ -159,6 +162,7 @@ def check(def_path, layers_pending):
             unrouted.append(net)
             continue
         reach = []
+        far_reach = []
         for instance, pin in pins:
             if instance == "PIN":
                 shapes = block_pins[pin][1]
@@ -168,10 +172,12 @@ def check(def_path, layers_pending):
                           for layer, rect in macros[master]["pins"][pin]["shapes"]]
             reach.extend((rect[0] - PIN_REACH, rect[1] - PIN_REACH, rect[2] + PIN_REACH, rect[3] + PIN_REACH)
                          for _, rect in shapes)
+            far_reach.extend((rect[0] - FAR_REACH, rect[1] - FAR_REACH, rect[2] + FAR_REACH, rect[3] + FAR_REACH)
+                             for _, rect in shapes)
 
-        def near_pin(box):
+        def near_pin(box, areas=reach):
             return any(box[0] >= area[0] and box[1] >= area[1] and box[2] <= area[2] and box[3] <= area[3]
-                       for area in reach)
+                       for area in areas)
 
         bad = []
         tagged = attributes.get("NONDEFAULTRULE") == RULE
@@ -206,13 +212,14 @@ def check(def_path, layers_pending):
                         layer = next(metal for metal in metals if metal != layer)
                     previous = (x, y)
         if bad:
-            offenders.append((sum(length for length, *_ in bad), net, bad))
+            far = sum(length for length, _, _, box in bad if not near_pin(box, far_reach))
+            offenders.append((sum(length for length, *_ in bad), net, bad, far))
 
     # Summary and verdict
     offenders.sort(reverse=True)
     worst = "none"
     if offenders:
-        length, net, bad = offenders[0]
+        length, net, bad, _ = offenders[0]
         longest = max(bad)
         where = longest[3]
         worst = (f"{net}, {len(bad)} pieces and {microns(length):.1f} um of wire, the longest on {longest[1]}"
@@ -227,9 +234,11 @@ def check(def_path, layers_pending):
         failures.append(f"{len(unrouted)} trunk nets without wiring: {', '.join(sorted(unrouted)[:3])}")
     if offenders:
         total = sum(length for length, *_ in offenders)
-        pieces = sum(len(bad) for *_, bad in offenders)
+        pieces = sum(len(bad) for _, _, bad, _ in offenders)
+        far = [(net, length) for _, net, _, length in offenders if length > 0]
         text = (f"{len(offenders)} trunk nets with {pieces} pieces ({microns(total):.1f} um of wire) off "
-                f"{' and '.join(TRUNK_LAYERS)} or under the rule's width, farther than {microns(PIN_REACH):.1f} um from a pin")
+                f"{' and '.join(TRUNK_LAYERS)} or under the rule's width, farther than {microns(PIN_REACH):.1f} um from a pin "
+                f"({len(far)} nets and {microns(sum(length for _, length in far)):.1f} um beyond {microns(FAR_REACH):.1f} um)")
         if layers_pending:
             print(f"listed as {PENDING_KEY}: {text}")
         else:
