@@ -286,6 +286,7 @@ mutant-proofs:
 # Continuous integration
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) mutant-proofs
 	$(MAKE) check-place
 	$(MAKE) check-route
 	signoff run signoff/dfe.toml --only bench,placement,goals --out build/signoff/dfe.goals

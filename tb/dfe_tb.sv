@@ -145,28 +145,29 @@ module dfe_tb;
   );
 
   dfe_tb_axi_master u_axi (
-    .clk     (clk),
-    .aclk    (aclk),
-    .rst_n   (rst_n),
-    .aresetn (aresetn),
-    .cycle   (cycle_now),
-    .awvalid (s_axil_awvalid),
-    .awready (s_axil_awready),
-    .awaddr  (s_axil_awaddr),
-    .wvalid  (s_axil_wvalid),
-    .wready  (s_axil_wready),
-    .wdata   (s_axil_wdata),
-    .wstrb   (s_axil_wstrb),
-    .bvalid  (s_axil_bvalid),
-    .bready  (s_axil_bready),
-    .bresp   (s_axil_bresp),
-    .arvalid (s_axil_arvalid),
-    .arready (s_axil_arready),
-    .araddr  (s_axil_araddr),
-    .rvalid  (s_axil_rvalid),
-    .rready  (s_axil_rready),
-    .rdata   (s_axil_rdata),
-    .rresp   (s_axil_rresp)
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .cycle         (cycle_now),
+    .s_axis_tvalid (s_axis_tvalid),
+    .awvalid       (s_axil_awvalid),
+    .awready       (s_axil_awready),
+    .awaddr        (s_axil_awaddr),
+    .wvalid        (s_axil_wvalid),
+    .wready        (s_axil_wready),
+    .wdata         (s_axil_wdata),
+    .wstrb         (s_axil_wstrb),
+    .bvalid        (s_axil_bvalid),
+    .bready        (s_axil_bready),
+    .bresp         (s_axil_bresp),
+    .arvalid       (s_axil_arvalid),
+    .arready       (s_axil_arready),
+    .araddr        (s_axil_araddr),
+    .rvalid        (s_axil_rvalid),
+    .rready        (s_axil_rready),
+    .rdata         (s_axil_rdata),
+    .rresp         (s_axil_rresp)
   );
 
   dfe_tb_symbol_monitor u_monitor (
@@ -488,6 +489,7 @@ module dfe_tb;
   endtask
 
   task automatic finish_run(input bit throughput);
+    $display("%s", u_axi.coefficient_figures());
     if (u_monitor.latency >= 0)
       $display("FIGURE latency_cycles %0d", u_monitor.latency);
     else

@@ -7,6 +7,7 @@ module dfe_tb_axi_master (
   input  logic        rst_n,
   input  logic        aresetn,
   input  longint      cycle,
+  input  logic        s_axis_tvalid,
 
   output logic        awvalid,
   input  logic        awready,
@@ -37,7 +38,9 @@ module dfe_tb_axi_master (
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [11:0] COEF_DATA = 12'h104;
   localparam int RESPONSE_LIMIT = 10;
-  localparam int COEF_RESPONSE_LIMIT = 400;
+  localparam int COEF_IDLE_LIMIT = 16;
+  localparam int COEF_PERIOD_LIMIT = 12;
+  localparam int SPACING = 11;
   localparam int OPERATION_LIMIT = 4000;
 
   // operations, by tag
@@ -74,6 +77,20 @@ module dfe_tb_axi_master (
   int          ready_count;
   longint      reset_fall_cycle = -1;
   int          edges_in_reset = 0;
+
+  // samples taken by the interface's rule, and the COEF_DATA answers measured against them
+  localparam int TAKEN_KEPT = 256;
+  longint      taken [$];
+  bit          taken_pruned = 0;
+  longint      ready_cycle = 0;
+  int          edges_out_of_reset = 0;
+  int          coef_idle_count = 0;
+  int          coef_idle_first = -1;
+  int          coef_idle_last = -1;
+  int          coef_stream_count = 0;
+  int          coef_stream_first = -1;
+  int          coef_stream_last = -1;
+  int          coef_stream_slack = -1;
 
   // an address taken at the first two aclk edges after rst_n falls still belongs to the cut transfer
   localparam int RESET_TAKE_CYCLES = 4;
@@ -276,10 +293,14 @@ module dfe_tb_axi_master (
     int limit;
     if (!response_seen) begin
       response_seen = 1;
-      limit = (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2]) ? COEF_RESPONSE_LIMIT : RESPONSE_LIMIT;
-      if (reset_fall_cycle == current_reset_mark && (cycle - last_handshake_cycle) / 2 > limit)
-        fail($sformatf("response to 0x%03h came %0d aclk cycles after the last handshake, limit %0d",
-                       op_address[current], (cycle - last_handshake_cycle) / 2, limit));
+      if (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2]) begin
+        check_coefficient_answer();
+      end else begin
+        limit = RESPONSE_LIMIT;
+        if (reset_fall_cycle == current_reset_mark && (cycle - last_handshake_cycle) / 2 > limit)
+          fail($sformatf("response to 0x%03h came %0d aclk cycles after the last handshake, limit %0d",
+                         op_address[current], (cycle - last_handshake_cycle) / 2, limit));
+      end
     end
     if (op_ready_delay[current] > 0) begin
       ready_count++;
@@ -289,6 +310,84 @@ module dfe_tb_axi_master (
       end
     end
   endtask
+
+  // A COEF_DATA read with no sample taken between its address handshake and its answer had an idle stream and
+  // gets 16 aclk cycles. Otherwise it gets 12 aclk cycles and the longest spacing that ends in that window, the
+  // sample period it may have waited through, so a pause that ends in the window widens the bound.
+  task automatic check_coefficient_answer();
+    longint answer;
+    longint period;
+    longint previous;
+    int limit;
+    string stream;
+    answer = (cycle - last_handshake_cycle) / 2;
+    period = -1;
+    for (int index = taken.size() - 1; index >= 0 && taken[index] > last_handshake_cycle; index--) begin
+      if (taken[index] < cycle && (index > 0 || !taken_pruned)) begin
+        previous = index > 0 ? taken[index - 1] : ready_cycle;
+        if (taken[index] - previous > period)
+          period = taken[index] - previous;
+      end
+    end
+    if (reset_fall_cycle != current_reset_mark)
+      return;
+    if (period < 0) begin
+      limit = COEF_IDLE_LIMIT;
+      stream = "idle stream";
+      coef_idle_count++;
+      if (coef_idle_first < 0 || answer < coef_idle_first)
+        coef_idle_first = int'(answer);
+      if (answer > coef_idle_last)
+        coef_idle_last = int'(answer);
+    end else begin
+      limit = COEF_PERIOD_LIMIT + int'(period / 2);
+      stream = $sformatf("sample period %0d cycles", period);
+      coef_stream_count++;
+      if (coef_stream_first < 0 || answer < coef_stream_first)
+        coef_stream_first = int'(answer);
+      if (answer > coef_stream_last)
+        coef_stream_last = int'(answer);
+      if (coef_stream_slack < 0 || limit - answer < coef_stream_slack)
+        coef_stream_slack = limit - int'(answer);
+    end
+    if (answer > limit)
+      fail($sformatf("COEF_DATA answered %0d aclk cycles after the address handshake, limit %0d (%s)",
+                     answer, limit, stream));
+  endtask
+
+  function automatic string coefficient_figures();
+    string idle;
+    string streaming;
+    if (coef_idle_count + coef_stream_count == 0)
+      return "COEF_DATA answers: none";
+    idle = coef_idle_count == 0 ? "" :
+      $sformatf(", %0d to %0d aclk cycles (limit %0d)", coef_idle_first, coef_idle_last, COEF_IDLE_LIMIT);
+    streaming = coef_stream_count == 0 ? "" : $sformatf(", %0d to %0d aclk cycles, %0d or more under the limit",
+                                                       coef_stream_first, coef_stream_last, coef_stream_slack);
+    return $sformatf("COEF_DATA answers: %0d idle%s; %0d with samples%s", coef_idle_count, idle, coef_stream_count,
+                     streaming);
+  endfunction
+
+  // The acceptance rule of the interface: out of reset from the third edge after rst_n rises, 11 cycles apart.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_out_of_reset = 0;
+      taken.delete();
+      taken_pruned = 0;
+    end else begin
+      if (edges_out_of_reset < 3) begin
+        edges_out_of_reset++;
+        ready_cycle = cycle;
+      end
+      if (edges_out_of_reset >= 3 && s_axis_tvalid && (taken.size() == 0 || cycle - taken[$] >= SPACING)) begin
+        taken.push_back(cycle);
+        if (taken.size() > TAKEN_KEPT) begin
+          void'(taken.pop_front());
+          taken_pruned = 1;
+        end
+      end
+    end
+  end
 
   task automatic check_slave();
     if ($isunknown({awready, wready, arready, bvalid, rvalid}))
