@@ -80,7 +80,20 @@ proc report_tree {title} {
 
 # Port buffers
 # Every port that switches meets a buffer of its own, placed at the pin, before the tree is built.
+free_test_ports
 buffer_ports -inputs -outputs
+
+# The port buffers leave out the test ports, which the constraints hold constant, so these get theirs here
+set core [$block getCoreArea]
+foreach port {scan_en scan_mode} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set port_x [expr {double([$pin_box xCenter]) / $dbu}]
+  set port_y [expr {double([$pin_box yCenter]) / $dbu < double([$core yMin]) / $dbu \
+    ? double([$core yMin]) / $dbu + 2.0 : double([$core yMax]) / $dbu - 2.0}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -location [list $port_x $port_y] -buffer_name ${port}_input -net_name ${port}_input
+}
+
 detailed_placement
 
 # Trees
@@ -160,7 +173,9 @@ report_tns -min
 # Long nets
 # Nets are cut at 350 um, which a small buffer drives within the 0.8 ns transition limit at the slow
 # corner. The repair estimate of wire load reads lower than extraction, so slew and load keep a margin.
+free_test_ports
 repair_design -max_wire_length 350 -slew_margin 30 -cap_margin 20
+read_timing_setup
 
 # Repair at both corners
 repair_timing -setup -setup_margin 0.1

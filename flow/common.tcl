@@ -92,6 +92,13 @@ proc read_timing_setup {} {
   read_sdc $::env(SDC_FILE)
 }
 
+# Test ports
+# Both modes hold scan_en and scan_mode by case analysis, which leaves their nets out of port
+# buffering and design-rule repair. The repairs free them, and read_timing_setup holds them again.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
 # Scan twin of a flip-flop master, or an empty string
 proc scan_twin {master} {
   if {![regsub {^sg13g2_(df\w+)$} [$master getName] {sg13g2_s\1} twin_name]} {

@@ -66,7 +66,9 @@ dict for {name net} $resets {
 }
 
 estimate_parasitics -placement
+free_test_ports
 repair_design
+read_timing_setup
 
 detailed_placement
 check_placement -verbose

@@ -45,3 +45,9 @@ report_tns -min
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Nets of the test ports, which the constraints hold by case analysis
+free_test_ports
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_net -digits 3 scan_en
+report_net -digits 3 scan_mode

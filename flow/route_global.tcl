@@ -1,6 +1,7 @@
 # Global routing, timing repair on global routes and antenna repair
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir fanout_trees.tcl]
 
 set ::clock_tree_built 1
 read_timing_setup
@@ -28,11 +29,38 @@ report_tns -min
 
 # Repair on global routes, at both corners
 global_route -start_incremental
+free_test_ports
 repair_design -slew_margin 30 -cap_margin 20
+read_timing_setup
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 # Buffers that timing repair added need the same slew margin
+free_test_ports
 repair_design -slew_margin 30 -cap_margin 20
+read_timing_setup
+
+# Antenna diodes at the input pins
+# The chip's wire to an input pin charges the gate of the port buffer. A diode beside the buffer
+# raises the kit's limit for the whole net from a ratio of 200 to over 3,000, so the chip may run
+# any wire to the pin. They go in after the last repair that can buffer a port's net, so that
+# each stays on the pin's side.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set diode [place_new_inst $diode_master input_diode_$diode_count [inst_centre [[lindex $loads 0] getInst]]]
+  [$diode findITerm A] connect $net
+  incr diode_count
+}
+puts "antenna diodes at the input pins: $diode_count"
 detailed_placement
 puts "clock trunks after repair: [apply_clock_trunk_rule] nets"
 global_route -end_incremental -congestion_report_file $report_stem.congestion.rpt
