@@ -10,6 +10,16 @@ create_clock -name aclk -period 16.0 -waveform {0.0 8.0} [get_ports aclk]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk and aclk at the block's pins
+# The chip must bring every rising edge of aclk to its pin within 0.1 ns of the matching rising edge of clk. The
+# tolerance is added to the uncertainty of the paths between the two clocks, in both directions. Early and late
+# source latency on aclk would cover the crossings too, but it would also move the AXI4-Lite input budgets by
+# 0.2 ns, because their reference register is clocked by aclk and no common path credits it back.
+set_clock_uncertainty -setup 0.34 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.34 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks aclk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -9,12 +9,20 @@ create_clock -name aclk -period 40.0 [get_ports aclk]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk and aclk at the block's pins
+# The shift clock reaches the two pins within 0.1 ns of each other, as the functional clocks do, and the tolerance
+# is added to the uncertainty of the paths between them in the same way.
+set_clock_uncertainty -setup 0.34 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.34 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks aclk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable and test mode are held high while shifting
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test mode is held high while shifting
+set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -36,8 +44,11 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set aclk_outside [at_mean_arrival aclk]
 
-# Scan chains and the clk ports beside them
-set clk_inputs [get_ports {scan_in* s_axis_tvalid s_axis_tdata* s_axis_tuser*}]
+# Scan chains, scan enable and the clk ports beside them
+# scan_en switches between shift and capture in every pattern and reaches every scan flip-flop and the test enable
+# of every clock gate, on both trees. It is timed from clk like the scan inputs, so its paths to aclk flip-flops
+# are crossings.
+set clk_inputs [get_ports {scan_in* scan_en s_axis_tvalid s_axis_tdata* s_axis_tuser*}]
 set clk_outputs [get_ports {scan_out* m_axis_tvalid m_axis_tdata* m_axis_tuser*}]
 set_input_delay {*}$clk_outside -max 10.0 $clk_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_inputs

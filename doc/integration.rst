@@ -11,43 +11,71 @@ Clocks
 ``clk`` (125 MHz) and ``aclk`` (62.5 MHz) must come from one source, with
 ``aclk`` divided by two and rising with every other rising edge of
 ``clk``. Paths between the two are timed as synchronous inside the block,
-and the block's ``aclk`` tree is delayed at its root so that both trees
-reach their registers at the same mean time, so the chip must deliver
-both edges to the block's pins aligned. In scan shift both pins take the
-25 MHz shift clock.
+so the chip must bring every rising edge of ``aclk`` to the block's pin
+within 0.1 ns of the matching rising edge of ``clk`` at its pin, at every
+corner. In scan shift both pins take the 25 MHz shift clock, within the
+same 0.1 ns.
 
-The chip balances its own tree against these insertion delays, from the
-pin to the registers and SRAM clock pins, on the routed and extracted
-block (``make check-clock``, run 7; the mean is the sign-off's figure):
+Both constraint files add this tolerance to the uncertainty of every path
+between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
+hold against 0.24 ns and 0.05 ns within one clock. With it, the tightest
+crossings hold by 0.029 ns (``response_data`` to ``s_axil_rdata``, ``clk``
+to ``aclk``) and 0.064 ns (``request_address`` to ``access_address``,
+``aclk`` to ``clk``) at the fast corner, and every crossing meets setup by
+more than 2 ns at the slow corner (on the layout of commit b9cd7d5
+rebuilt). A wider tolerance would therefore need hold repair inside the
+block.
+
+The insertion delays below run from each clock pin to the register and
+SRAM clock pins of the routed and extracted block, for an ideal rising
+edge at the pin and without derates. The minimum and maximum are the
+earliest and the latest of those clock pins, and they are exactly the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
+whose tables also give them for slower edges at the pin. The mean is taken
+over the flip-flops, from which the port budgets count. The figures come
+from the sessions that wrote the models (``make handoff``, on the layout
+of commit b9cd7d5 rebuilt), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - insertion (ns)
+     - minimum (ns)
      - mean (ns)
-     - skew (ns)
+     - maximum (ns)
    * - ``clk``
      - slow
-     - 1.620 to 2.093
-     - 1.898
-     - 0.473
+     - 1.477
+     - 1.812
+     - 1.945
    * - ``clk``
      - fast
-     - 0.712 to 0.894
-     - 0.822
-     - 0.182
+     - 0.649
+     - 0.783
+     - 0.836
    * - ``aclk``
      - slow
-     - 1.886 to 1.899
-     - 1.746
-     - 0.013
+     - 1.890
+     - 1.903
+     - 1.925
    * - ``aclk``
      - fast
-     - 0.797 to 0.804
-     - 0.734
-     - 0.007
+     - 0.799
+     - 0.807
+     - 0.817
+
+The chip balances its tree to the mean of ``clk`` and brings ``aclk`` to
+its pin within the tolerance of ``clk``, so it must give its tree builder
+that mean for the block's clock pins in place of the maximum, which a tree
+builder may take from the models. The block's ``aclk`` tree is
+delayed at its root to meet the mean of ``clk`` when the trees are built,
+and on the routed block it arrives 0.091 ns later at the slow corner and
+0.024 ns later at the fast one. The chip derates these figures as it
+derates its own tree. The block's constraints take 0.95 of every delay on
+early paths and 1.05 on late ones, and the grade raises late cell delays to
+1.113 at the slow corner and late clock cell delays to 1.092 at the fast
+one.
 
 The port budgets of the constraint files count from the register clock
 pin nearest the mean arrival of each tree, so the chip's input and output
@@ -131,10 +159,16 @@ the edge of the clock named.
      - 96.6 to 1,630.9
      - output delay 10.0 in shift
      - both
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
      - south
      - Metal4
-     - 2,689.0, 2,693.8
+     - 2,689.0
+     - input delay 10.0 in shift, low in func
+     - ``clk``
+   * - ``scan_mode``
+     - south
+     - Metal4
+     - 2,693.8
      - static in each mode
      - 
 
@@ -188,6 +222,11 @@ pins on the shift clock (25 MHz). ``scan_mode`` high holds the block's
 resets released whatever ``rst_n`` and ``aresetn`` do, so that shift and
 capture are never cut by a reset. Both must be low in functional mode, and the SRAMs' BIST
 ports are tied off inside the block.
+
+``scan_mode`` stays high through a whole test, but ``scan_en`` falls for
+the capture cycle of every pattern. It reaches every scan flip-flop and
+the test enable of every clock gate, so the shift constraints time it as
+an input of ``clk``, with the budget of the scan inputs.
 
 The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
@@ -298,11 +337,15 @@ exact, so hold at the chip is not affected.
 ``rst_n`` and ``aresetn`` have setup arcs against both clocks that count
 the clock's insertion delay, where the block's constraints bound these
 paths to 8 ns without it. They reach only synchronizers, so the chip
-should bound them as the block does. ``scan_en`` and ``scan_mode`` have
-no arcs in either model, because both modes hold them constant, and the
-block does not time them either, so they are static signals to the
-chip's timing. The ten unread inputs (``s_axis_tdata[15:10]`` and the
-two low address bits of each AXI4-Lite address) have no arcs.
+should bound them as the block does. ``scan_mode`` has no arcs in either
+model, because both modes hold it constant, so it is a static signal to
+the chip's timing. ``scan_en`` has none in the functional models, which
+hold it low, and setup and hold arcs against both clocks in the shift
+models. At the ``clk`` pin it must arrive 4.833 ns (slow) and 2.001 ns
+(fast) before the rising edge and stay 0.719 ns and 0.305 ns after it (on
+the layout of commit b9cd7d5 rebuilt). The ten unread inputs
+(``s_axis_tdata[15:10]`` and the two low address bits of each AXI4-Lite
+address) have no arcs.
 
 Read-back
 ---------

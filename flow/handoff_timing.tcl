@@ -44,3 +44,18 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 write_timing_model -library_name dfe_${mode}_$corner -cell_name dfe $::env(STAGE_OUTPUT)
+
+# Insertion of each tree, as the model's clock tree paths carry it
+# The model writer takes the derates out of those paths, and the clock ports have no driver here, so the figures
+# below are also without derates and at an ideal edge on the pin: the earliest and latest register or SRAM clock
+# pin, as in the model, and the mean over the registers that the port budgets count from.
+unset_timing_derate
+foreach clock {clk aclk} {
+  sta::with_output_to_variable text [list report_clock_latency -clock $clock -digits 4]
+  if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+(\S+)\s+network latency (\S+)\s+(\S+) network latency (\S+)} \
+          $text -> minimum earliest maximum latest]} {
+    error "no rising-edge latency of $clock in:\n$text"
+  }
+  puts [format "insertion %s minimum %.4f mean %.4f maximum %.4f" $clock $minimum [mean_clock_arrival $clock] $maximum]
+  puts "insertion $clock earliest $earliest latest $latest"
+}

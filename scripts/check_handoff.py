@@ -32,6 +32,12 @@ TOLERANCE = {"setup": 0.002, "hold": 0.002, "early": 0.005, "late": 0.035}
 # constraints, ns (the session logs give three digits)
 SLACK_TOLERANCE = 0.002
 
+# Inputs that switch in a mode, so that its model must give them arcs whatever its constraints hold
+SWITCHING = {"shift": {"scan_en"}}
+
+# Insertion that the model's session logs against the model's clock tree paths, ns (the log gives four digits)
+INSERTION_TOLERANCE = 0.0005
+
 failures = []
 
 
@@ -306,6 +312,44 @@ def arcs_of(pin):
     return arcs
 
 
+def clock_tree_paths(pin):
+    found = {}
+    for timing in (group for group in pin["groups"] if group["type"] == "timing"):
+        kind = timing["attributes"].get("timing_type", "")
+        rise = [group for group in timing["groups"] if group["type"] == "cell_rise" and group["values"]]
+        if kind in ("min_clock_tree_path", "max_clock_tree_path") and rise:
+            found[kind] = rise[0]["values"][0]
+    return found
+
+
+# The earliest and latest rising clock edge at the registers, as the session that wrote the model logged them, against
+# the first entry of the model's clock tree path tables, which is for an ideal edge at the pin
+def check_insertion(handoff, mode, corner, clocks, pins):
+    log = handoff / f"dfe_{mode}_{corner}.lib.log"
+    logged = {}
+    if log.is_file():
+        for clock, minimum, mean, maximum in re.findall(
+                r"^insertion (\w+) minimum (\S+) mean (\S+) maximum (\S+)$", log.read_text(errors="replace"), re.M):
+            logged[clock] = (float(minimum), float(mean), float(maximum))
+    for clock in sorted(clocks):
+        if clock not in logged:
+            fail(f"insertion {mode} {corner}: {log.name} gives no insertion of {clock}")
+            continue
+        minimum, mean, maximum = logged[clock]
+        paths = clock_tree_paths(pins[clock]) if clock in pins else {}
+        model = (paths.get("min_clock_tree_path"), paths.get("max_clock_tree_path"))
+        if None in model:
+            fail(f"insertion {mode} {corner}: {clock} has no rising clock tree paths in the model")
+        elif abs(model[0] - minimum) > INSERTION_TOLERANCE or abs(model[1] - maximum) > INSERTION_TOLERANCE:
+            fail(f"insertion {mode} {corner}: {clock} {model[0]:.4f} to {model[1]:.4f} ns in the model, "
+                 f"{minimum:.4f} to {maximum:.4f} in the log")
+        elif not minimum <= mean <= maximum:
+            fail(f"insertion {mode} {corner}: {clock} mean {mean:.4f} ns outside {minimum:.4f} to {maximum:.4f}")
+        else:
+            passed(f"insertion {mode} {corner}: {clock} {minimum:.4f} to {maximum:.4f} ns as in the model, "
+                   f"mean {mean:.4f}")
+
+
 def check_liberty(handoff, mode, corner, ports):
     path = handoff / f"dfe_{mode}_{corner}.lib"
     libraries = [group for group in parse_liberty(read(path))["groups"] if group["type"] == "library"]
@@ -351,7 +395,7 @@ def check_liberty(handoff, mode, corner, ports):
             if pin["attributes"].get("clock") != "true" or not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds:
                 problems.append(f"clock {name} lacks its clock flag or clock tree paths")
         elif direction == "input":
-            if name in held or name in unread:
+            if (name in held and name not in SWITCHING.get(mode, set())) or name in unread:
                 continue
             setup = any(kind.startswith("setup_") for kind in kinds)
             hold = any(kind.startswith("hold_") for kind in kinds)
@@ -373,6 +417,7 @@ def check_liberty(handoff, mode, corner, ports):
         passed(f"liberty {mode} {corner}: {len(pins)} pins, setup arcs at {counts['setup']} and hold arcs at "
                f"{counts['hold']} inputs, late and early clock-to-output at {counts['output']} outputs; "
                f"no arcs at {sorted(held)} (held by the mode) and {len(unread)} unread inputs")
+    check_insertion(handoff, mode, corner, clocks, pins)
 
 
 def check_copies(handoff, design_build):
