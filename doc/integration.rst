@@ -294,13 +294,19 @@ are build products and are never committed.
    * - ``dfe_physical.v``
      - routed netlist with them and with supply ports, for LVS
    * - ``dfe_slow.spef``, ``dfe_fast.spef``
-     - extracted parasitics of ``dfe.v``
+     - extracted parasitics of ``dfe.v``, the same in both files
    * - ``dfe_func.sdc``, ``dfe_shift.sdc``
      - the block's constraints of each mode, for timing ``dfe.v`` with its
        SPEF
    * - ``grade.tcl``
      - the long-life grade, which both constraint files source from beside
        them
+
+Both SPEF files come from one extraction with the flow platform's rules
+for the kit, which hold a single RC model, so the slow and the fast file
+carry the same parasitics and the two corners differ only in their
+Liberty. A chip that times the block at an RC corner of its own should
+extract the block's GDS with its own rules.
 
 The abstract has the 170 signal pins on Metal3 (west and east edges) and
 Metal4 (north and south edges) at the outline, and ``VDD`` and ``VSS`` as

@@ -4,7 +4,10 @@ Run 5: hand-off views and their read-back
 ``make handoff`` and ``make check-handoff`` on a copy of the routed
 database whose DEF has SHA-256 ``04c4c44c8be4``, with the SPEF of the
 flow's own extraction, four threads. The views are those of the
-integration notes (Views).
+integration notes (Views). The flow platform's extraction rules for the
+kit hold a single RC model, so the slow and the fast SPEF of this run
+carry the same parasitics, and the two corners differ only in their
+Liberty.
 
 .. list-table::
    :header-rows: 1

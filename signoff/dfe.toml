@@ -113,7 +113,7 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "the interface ignores the byte-address bits of the 32-bit registers and tdata bits 15 to 10 of a sample"
 
 # Synthesis joined head-return registers of the history that are equal in every reachable state; the
-# equivalence of the placed netlist with the RTL is proved, and what they feed rests on random runs
+# equivalence of the routed netlist with the RTL is proved, and what they feed rests on random runs
 [[retimed]]
 registers = ["u_history.fb_head*", "u_history.return_byte*", "u_history.return_port*"]
 reason = "synthesis merges the history's head-return registers that are equal from reset on"
