@@ -7,3 +7,11 @@ proc keep_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
   }
 }
+
+# Nets that detailed routing takes first and lets give way last
+proc first_net_args {nets} {
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  return [list -first_nets $nets]
+}
