@@ -65,7 +65,8 @@ $(eval $(call layout_stage,6_detail_place.def,6_detail_place.odb,export))
 $(eval $(call layout_stage,7_clock_tree.odb,6_detail_place.odb,clock_tree,tools/layout.mk))
 $(eval $(call layout_stage,8_global_route.odb,7_clock_tree.odb,route_global))
 $(eval $(call layout_stage,9_detail_route.odb,8_global_route.odb,route_detail))
-$(eval $(call layout_stage,final.def,9_detail_route.odb,finish))
+$(eval $(call layout_stage,9_route_trunks.odb,9_detail_route.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
+$(eval $(call layout_stage,final.def,9_route_trunks.odb,finish))
 
 # GDS of the routed design, with the kit's cell and SRAM layouts
 $(DESIGN_BUILD)/final.gds: $(DESIGN_BUILD)/final.def FORCE
@@ -95,7 +96,7 @@ place: $(DESIGN_BUILD)/6_detail_place.def
 
 cts: $(DESIGN_BUILD)/7_clock_tree.odb
 
-route: $(DESIGN_BUILD)/9_detail_route.odb
+route: $(DESIGN_BUILD)/9_route_trunks.odb
 
 gds: $(DESIGN_BUILD)/final.gds
 
@@ -236,6 +237,7 @@ check-handoff: handoff
 # every net routed and joined, supply pins on their grid, clock trunks on their rule
 check-route: route $(DESIGN_BUILD)/final.def
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
+	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_trunks.odb.log
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
 	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def

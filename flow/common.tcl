@@ -68,6 +68,10 @@ proc set_layers {} {
 proc keep_net_layers {nets layers} {
   set_routing_layers -signal Metal1-Metal5 -clock $layers
 }
+# Options of detailed routing that route the given nets ahead of the rest, where the router has them
+proc first_net_args {nets} {
+  return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -44,13 +44,18 @@ def microns(value):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: check_clock_trunks.py ROUTED_DEF [PENDING]")
-    def_path = Path(sys.argv[1])
-    pending = Path(sys.argv[2]) if len(sys.argv) == 3 else None
+    arguments = sys.argv[1:]
+    listing = None
+    if len(arguments) >= 2 and arguments[0] == "--list":
+        listing = Path(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) not in (1, 2):
+        sys.exit("usage: check_clock_trunks.py [--list FILE] ROUTED_DEF [PENDING]")
+    def_path = Path(arguments[0])
+    pending = Path(arguments[1]) if len(arguments) == 2 else None
     started = time.monotonic()
     try:
-        failures = check(def_path, read_pending(pending))
+        failures = check(def_path, read_pending(pending), listing)
     except CheckError as error:
         failures = [f"input: {error}"]
     for failure in failures:
@@ -60,7 +65,7 @@ def main():
     return 1 if failures else 0
 
 
-def check(def_path, layers_pending):
+def check(def_path, layers_pending, listing=None):
     layers, vias, macros = read_lef(view_paths())
 
     # Connections of every net; the wiring of every net is read, and that of the clock nets kept
@@ -69,6 +74,7 @@ def check(def_path, layers_pending):
     block_pins = {}
     connections = {}
     clock_nets = {}
+    trunk_runs = {}
     for section, tokens, line in def_statements(def_path):
         try:
             if section == "NONDEFAULTRULES":
@@ -92,6 +98,8 @@ def check(def_path, layers_pending):
                 connections[name] = pins
                 if attributes.get("USE") == "CLOCK" or "NONDEFAULTRULE" in attributes:
                     clock_nets[name] = (attributes, paths)
+                if listing is not None:
+                    trunk_runs[name] = trunk_layer_runs(paths)
         except (ValueError, IndexError) as error:
             raise CheckError(f"{def_path}:{line}: unparsed {section or 'header'} statement ({error})") from None
 
@@ -215,6 +223,9 @@ def check(def_path, layers_pending):
             far = sum(length for length, _, _, box in bad if not near_pin(box, far_reach))
             offenders.append((sum(length for length, *_ in bad), net, bad, far))
 
+    if listing is not None:
+        write_listing(listing, offenders, trunk_runs)
+
     # Summary and verdict
     offenders.sort(reverse=True)
     worst = "none"
@@ -246,6 +257,32 @@ def check(def_path, layers_pending):
     elif layers_pending:
         print(f"{PENDING_KEY} is listed, but every trunk keeps to the rule; remove the row")
     return failures
+
+
+def trunk_layer_runs(paths):
+    """Wires of a net on the trunk layers as boxes (x0, y0, x1, y1)."""
+    runs = []
+    for path in paths:
+        if path["layer"] not in TRUNK_LAYERS:
+            continue
+        points = [item[1:3] for item in path["items"] if item[0] == "point"]
+        for start, end in zip(points, points[1:]):
+            runs.append((min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])))
+    return runs
+
+
+def write_listing(path, offenders, runs_by_net):
+    """Trunk nets off the rule, and the nets whose Metal4 or Metal5 wires pass within 1 um of their pieces."""
+    margin = 1000
+    lines = []
+    for _, net, bad, _ in offenders:
+        lines.append(f"offender {net}")
+        for _, _, _, box in bad:
+            for other, runs in runs_by_net.items():
+                if other != net and any(run[0] <= box[2] + margin and run[2] >= box[0] - margin
+                                        and run[1] <= box[3] + margin and run[3] >= box[1] - margin for run in runs):
+                    lines.append(f"blocker {other}")
+    path.write_text("".join(f"{line}\n" for line in dict.fromkeys(lines)))
 
 
 if __name__ == "__main__":
