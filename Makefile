@@ -17,7 +17,7 @@ RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail \
   clock_tree route_global route_detail finish
-FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_image.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/grade.tcl flow/fanout_trees.tcl flow/layout_image.tcl flow/extract_rcx.tcl $(LAYOUT_HOOKS)
 LAST_NETLIST := $(DESIGN_BUILD)/final.v
 
 .PHONY: all synth floorplan place cts route gds spef equivalence scan-sim reset-sim cases check-cases check-place \
@@ -65,7 +65,8 @@ $(eval $(call layout_stage,6_detail_place.def,6_detail_place.odb,export))
 $(eval $(call layout_stage,7_clock_tree.odb,6_detail_place.odb,clock_tree,tools/layout.mk))
 $(eval $(call layout_stage,8_global_route.odb,7_clock_tree.odb,route_global))
 $(eval $(call layout_stage,9_detail_route.odb,8_global_route.odb,route_detail))
-$(eval $(call layout_stage,9_route_trunks.odb,9_detail_route.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
+$(eval $(call layout_stage,9_route_repair.odb,9_detail_route.odb,route_repair))
+$(eval $(call layout_stage,9_route_trunks.odb,9_route_repair.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
 $(eval $(call layout_stage,final.def,9_route_trunks.odb,finish))
 
 # GDS of the routed design, with the kit's cell and SRAM layouts
@@ -237,9 +238,10 @@ check-handoff: handoff
 # every net routed and joined, supply pins on their grid, clock trunks on their rule
 check-route: route $(DESIGN_BUILD)/final.def
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
+	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_repair.odb.log
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_trunks.odb.log
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
-	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_detail_route.odb.log signoff/pending
+	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_route_repair.odb.log signoff/pending
 	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def
 	python3 scripts/check_clock_trunks.py $(DESIGN_BUILD)/final.def signoff/pending
 

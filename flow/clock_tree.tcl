@@ -178,7 +178,7 @@ repair_design -max_wire_length 350 -slew_margin 30 -cap_margin 20
 read_timing_setup
 
 # Repair at both corners
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.05
 
 detailed_placement

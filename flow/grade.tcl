@@ -5,10 +5,16 @@ set ocv_late 1.05
 set slow_aging 1.06
 set hold_aging 1.04
 
-set corners [lmap library [get_libs *] { get_name $library }]
-if {[lsearch -glob $corners *slow*] >= 0} {
-  # Derates are per mode, so a session that holds the fast corner beside the slow one takes the larger slow
-  # figure on its clock cells too. That only tightens hold at the fast corner.
+# The flow reads these constraints once for each corner and names it. A session with one corner's
+# libraries, as at sign-off, is known by them.
+if {[info exists ::timing_corner]} {
+  set grade_corner $::timing_corner
+} elseif {[lsearch -glob [lmap library [get_libs *] { get_name $library }] *slow*] >= 0} {
+  set grade_corner slow
+} else {
+  set grade_corner fast
+}
+if {$grade_corner eq "slow"} {
   set_timing_derate -late -cell_delay [expr {$ocv_late * $slow_aging}]
 } else {
   set_timing_derate -late -clock -cell_delay [expr {$ocv_late * $hold_aging}]

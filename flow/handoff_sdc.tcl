@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_timing_setup
 
 set source_file [open $::env(SDC_FILE)]
 set text [read $source_file]

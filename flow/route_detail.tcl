@@ -36,7 +36,9 @@ puts "antenna violations: $antenna_count"
 write_stage
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Port budgets follow the mean clock arrival, so the constraints are read again on these wires, as at sign-off.
+extract_corners $report_stem
+read_timing_setup
 report_design_area
 report_worst_slack -max
 report_tns -max

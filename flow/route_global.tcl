@@ -32,8 +32,8 @@ global_route -start_incremental
 free_test_ports
 repair_design -slew_margin 30 -cap_margin 20
 read_timing_setup
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+# Hold waits for extracted wires (route_repair.tcl).
+repair_timing -setup -setup_margin 0.25
 # Buffers that timing repair added need the same slew margin
 free_test_ports
 repair_design -slew_margin 30 -cap_margin 20
