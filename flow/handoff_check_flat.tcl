@@ -18,7 +18,8 @@ read_lef $cell_dir/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
   read_lef $sram_dir/lef/$master.lef
 }
-read_liberty $cell_dir/lib/sg13g2_stdcell_${corner}_$cell_corner.lib
+# The flow platform's cell views, which sign-off times with
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_${corner}_$sram_corner.lib
 }

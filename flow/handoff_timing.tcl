@@ -15,7 +15,8 @@ set_thread_count $::env(THREADS)
 # Libraries
 set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_liberty $cell_dir/lib/sg13g2_stdcell_${corner}_$cell_corner.lib
+# The flow platform's cell views, which sign-off times with
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_$cell_corner.lib
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
   read_liberty $sram_dir/lib/${master}_${corner}_$sram_corner.lib
 }

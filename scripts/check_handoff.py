@@ -24,8 +24,9 @@ INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", re.MULTILIN
 TABLE_PORTS = ("s_axis_tdata[0]", "s_axis_tvalid", "s_axil_wdata[0]", "m_axis_tdata[0]", "m_axis_tvalid",
                "s_axil_rdata[0]", "scan_in[0]", "scan_out[0]")
 
-# Model against flat netlist, ns. The late clock-to-output time may be up to 35 ps short at the fast corner, where
-# the grade derates the block's clock cells alone and the model's delay arcs carry no derate of their own.
+# Model against flat netlist, ns. At the fast corner the grade derates the block's late clock cells alone and the
+# model's delay arcs carry no derate of their own, so the late clock-to-output time may fall short by the derate's
+# share of the latest clock tree path of the model, and at most by 35 ps where that is less.
 TOLERANCE = {"setup": 0.002, "hold": 0.002, "early": 0.005, "late": 0.035}
 
 # Worst slack of the netlist and SPEF against the database and SPEF that the models came from, under the same
@@ -324,6 +325,20 @@ def clock_tree_paths(pin):
 
 # The earliest and latest rising clock edge at the registers, as the session that wrote the model logged them, against
 # the first entry of the model's clock tree path tables, which is for an ideal edge at the pin
+def fast_clock_derate_share(handoff, mode):
+    """The late clock derate of the grade at the fast corner, less one, times the latest clock pin of the model."""
+    grade = read(handoff / "grade.tcl")
+    factors = [re.search(rf"^set {name} (\S+)$", grade, re.M) for name in ("ocv_late", "hold_aging")]
+    if None in factors:
+        raise Unreadable("grade.tcl gives no ocv_late or hold_aging")
+    derate = float(factors[0].group(1)) * float(factors[1].group(1))
+    log = handoff / f"dfe_{mode}_fast.lib.log"
+    latest = [float(value) for value in re.findall(r"^insertion \w+ minimum \S+ mean \S+ maximum (\S+)$", read(log), re.M)]
+    if not latest:
+        raise Unreadable(f"{log.name}: no insertion")
+    return (derate - 1.0) * max(latest)
+
+
 def check_insertion(handoff, mode, corner, clocks, pins):
     log = handoff / f"dfe_{mode}_{corner}.lib.log"
     logged = {}
@@ -532,8 +547,8 @@ def check_readback(handoff, work, ports, design_build):
 
     # Netlist, SPEF and constraints
     flow = None
-    if design_build and (design_build / "9_detail_route.odb.log").is_file():
-        flow_log = (design_build / "9_detail_route.odb.log").read_text()
+    if design_build and (design_build / "9_route_repair.odb.log").is_file():
+        flow_log = (design_build / "9_route_repair.odb.log").read_text()
         flow = {side: re.findall(rf"^worst slack {side} (\S+)$", flow_log, re.M) for side in ("max", "min")}
     print("\nWorst slack, func mode (ns)")
     print(f"{'corner':8}{'check':7}{'delivered SDC':>15}{'model SDC':>11}{'database':>10}")
@@ -547,7 +562,7 @@ def check_readback(handoff, work, ports, design_build):
                 fail(f"netlist {corner} {check}: {views[check]:.3f} ns, the database gave {database:.3f} "
                      f"under the same constraints")
     if flow and all(len(found) == 1 for found in flow.values()):
-        print(f"flow, routed, both corners in one session: setup {flow['max'][0]}, hold {flow['min'][0]}")
+        print(f"flow, routed and repaired: setup {flow['max'][0]}, hold {flow['min'][0]}")
 
     # Model against flat netlist
     print("\nPort figures, model against flat netlist (ns): setup and hold at inputs, clock-to-output at outputs")
@@ -563,6 +578,9 @@ def check_readback(handoff, work, ports, design_build):
                 fail(f"model {mode} {corner}: checks in one run only: {sorted(set(flat) ^ set(model))}")
             if not flat:
                 raise Unreadable(f"probe_flat_{mode}_{corner}.txt: no figures")
+            allowed = dict(TOLERANCE)
+            if corner == "fast":
+                allowed["late"] = max(TOLERANCE["late"], fast_clock_derate_share(handoff, mode))
             for check in TOLERANCE:
                 keys = [key for key in set(flat) & set(model) if key[2] == check and key[0] not in excepted]
                 if not keys:
@@ -570,7 +588,7 @@ def check_readback(handoff, work, ports, design_build):
                 worst = max(keys, key=lambda key: (abs(model[key] - flat[key]), key))
                 difference = model[worst] - flat[worst]
                 print(f"{mode:6}{corner:7}{check:7}{len(keys):9}{difference:+20.4f}  {worst[0]}")
-                if abs(difference) > TOLERANCE[check]:
+                if abs(difference) > allowed[check]:
                     fail(f"model {mode} {corner}: {check} at {worst[0]} {model[worst]:.4f} ns, "
                          f"flat {flat[worst]:.4f}")
             for key in sorted(flat):
