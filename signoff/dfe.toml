@@ -102,6 +102,21 @@ from = ["aresetn"]
 to = ["u_clocking.u_aclk_axi.first_stage", "u_clocking.u_clk_axi.first_stage"]
 reason = "aresetn seen on each clock through two stages"
 
+# In shift mode scan_en switches, so the synchronizers' functional inputs are live there too
+[[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_clocking.u_aclk_datapath.first_stage", "u_clocking.u_clk_datapath.first_stage"]
+reason = "rst_n seen on each clock through two stages; with scan_en low between shifts the first stage takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["aresetn"]
+to = ["u_clocking.u_aclk_axi.first_stage", "u_clocking.u_clk_axi.first_stage"]
+reason = "aresetn seen on each clock through two stages; with scan_en low between shifts the first stage takes it"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
