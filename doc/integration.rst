@@ -18,13 +18,12 @@ same 0.1 ns.
 
 Both constraint files add this tolerance to the uncertainty of every path
 between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
-hold against 0.24 ns and 0.05 ns within one clock. With it, the tightest
-crossings hold by 0.029 ns (``response_data`` to ``s_axil_rdata``, ``clk``
-to ``aclk``) and 0.064 ns (``request_address`` to ``access_address``,
-``aclk`` to ``clk``) at the fast corner, and every crossing meets setup by
-more than 2 ns at the slow corner (on the layout of commit b9cd7d5
-rebuilt). A wider tolerance would therefore need hold repair inside the
-block.
+hold against 0.24 ns and 0.05 ns within one clock. The flow repairs hold
+against it, and on the released layout (run 9) no crossing is among the
+ten worst hold paths at the fast corner, which are AXI4-Lite inputs (from
+0.075 ns) and SRAM inputs. Every crossing meets setup at the slow corner
+by more than 1.9 ns. A wider tolerance would need more hold repair inside
+the block.
 
 The insertion delays below run from each clock pin to the register and
 SRAM clock pins of the routed and extracted block, for an ideal rising
@@ -33,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, on the layout
-of commit b9cd7d5 rebuilt), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, run 9), and are
+the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -46,32 +45,32 @@ of commit b9cd7d5 rebuilt), and are the same in both modes.
      - maximum (ns)
    * - ``clk``
      - slow
-     - 1.477
-     - 1.812
-     - 1.945
+     - 1.998
+     - 2.285
+     - 2.400
    * - ``clk``
      - fast
-     - 0.649
-     - 0.783
-     - 0.836
+     - 0.838
+     - 0.975
+     - 1.043
    * - ``aclk``
      - slow
-     - 1.890
-     - 1.903
-     - 1.925
+     - 2.264
+     - 2.267
+     - 2.288
    * - ``aclk``
      - fast
-     - 0.799
-     - 0.807
-     - 0.817
+     - 0.969
+     - 0.971
+     - 0.976
 
 The chip balances its tree to the mean of ``clk`` and brings ``aclk`` to
 its pin within the tolerance of ``clk``, so it must give its tree builder
 that mean for the block's clock pins in place of the maximum, which a tree
 builder may take from the models. The block's ``aclk`` tree is
 delayed at its root to meet the mean of ``clk`` when the trees are built,
-and on the routed block it arrives 0.091 ns later at the slow corner and
-0.024 ns later at the fast one. The chip derates these figures as it
+and on the routed block it arrives 0.018 ns earlier at the slow corner and
+0.004 ns earlier at the fast one. The chip derates these figures as it
 derates its own tree. The block's constraints take 0.95 of every delay on
 early paths and 1.05 on late ones, and the grade raises late cell delays to
 1.113 at the slow corner and late clock cell delays to 1.092 at the fast
@@ -294,7 +293,7 @@ are build products and are never committed.
    * - ``dfe_physical.v``
      - routed netlist with them and with supply ports, for LVS
    * - ``dfe_slow.spef``, ``dfe_fast.spef``
-     - extracted parasitics of ``dfe.v``, the same in both files
+     - extracted parasitics of ``dfe.v``, at max and min RC
    * - ``dfe_func.sdc``, ``dfe_shift.sdc``
      - the block's constraints of each mode, for timing ``dfe.v`` with its
        SPEF
@@ -302,11 +301,12 @@ are build products and are never committed.
      - the long-life grade, which both constraint files source from beside
        them
 
-Both SPEF files come from one extraction with the flow platform's rules
-for the kit, which hold a single RC model, so the slow and the fast file
-carry the same parasitics and the two corners differ only in their
-Liberty. A chip that times the block at an RC corner of its own should
-extract the block's GDS with its own rules.
+Both SPEF files come from one OpenRCX extraction with the flow platform's
+rules for the kit, which hold a single nominal RC model. The files hold the
+same values and differ only in their capacitance unit: the slow file
+scales every capacitance by 1.12 and the fast one by 0.88, the max and
+min RC that the sign-off times with. A chip that times the block at an RC
+corner of its own should extract the block's GDS with its own rules.
 
 The abstract has the 170 signal pins on Metal3 (west and east edges) and
 Metal4 (north and south edges) at the outline, and ``VDD`` and ``VSS`` as
@@ -347,9 +347,8 @@ should bound them as the block does. ``scan_mode`` has no arcs in either
 model, because both modes hold it constant, so it is a static signal to
 the chip's timing. ``scan_en`` has none in the functional models, which
 hold it low, and setup and hold arcs against both clocks in the shift
-models. At the ``clk`` pin it must arrive 4.833 ns (slow) and 2.001 ns
-(fast) before the rising edge and stay 0.719 ns and 0.305 ns after it (on
-the layout of commit b9cd7d5 rebuilt). The ten unread inputs
+models, whose tables give its setup and hold times against each clock pin.
+The ten unread inputs
 (``s_axis_tdata[15:10]`` and the two low address bits of each AXI4-Lite
 address) have no arcs.
 

@@ -341,9 +341,19 @@ interface (Resets).
      - 0
      - ``clk`` 8 ns, ``aclk`` 16 ns
    * - ``shift``
-     - 1
+     - 1 while shifting, 0 for capture (timed as an input)
      - 1
      - ``clk`` and ``aclk`` 40 ns
+
+Both clock pins enter on the north edge, side by side, east of the
+AXI4-Lite pins. ``aclk`` clocks only the AXI4-Lite slave, whose registers
+sit at those pins, and the two pins must stay within 0.1 ns of each other
+at the chip, so they are placed together where the chip's two trees can
+end side by side. A ``clk`` input buffer stands in the top rows right below
+its pin, and ``aclk``'s delay buffers below its own pin, so neither port's
+wire runs along the die's edge. The ``clk`` tree's root buffer sits where
+the tree balances, and the trunk from the input buffer to it runs inside
+the core on Metal4 and Metal5 like every other trunk.
 
 Scan and clock gates
 --------------------

@@ -7,7 +7,8 @@ flow's own extraction, four threads. The views are those of the
 integration notes (Views). The flow platform's extraction rules for the
 kit hold a single RC model, so the slow and the fast SPEF of this run
 carry the same parasitics, and the two corners differ only in their
-Liberty.
+Liberty. (Since run 9 the two files scale the capacitance by 1.12 and
+0.88, as the sign-off does.)
 
 .. list-table::
    :header-rows: 1
