@@ -108,3 +108,16 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean)
      - 1.83
+   * - :doc:`9 <09-grid-trunks-flow-timing>`
+     - 2c6ec0e (layout), b46d58b (sign-off)
+     - GDS, whole sign-off (crossings, faults and record failed; the
+       first two since mended, ``--only crossings`` passes), extra DRC
+       rules
+     - 3
+     - 105,969 (placed, without fill)
+     - +0.283 (sign-off)
+     - 0.00
+     - +0.075 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean, extra rules too)
+     - 1.84
