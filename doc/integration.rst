@@ -265,7 +265,13 @@ Not checked
 - Crosstalk and electromigration of the signal wires were not analyzed,
   and the metal density rules were not run.
 - Antenna ratios at the pins count only the block's own wire; the
-  abstract carries them for the chip's antenna check.
+  abstract carries them for the chip's antenna check. Every input pin
+  that drives a gate (90 of 100) has an antenna diode beside its port
+  buffer, so the kit's limit on the whole net is a ratio of over 3,000,
+  not 200. The largest block-side ratios at inputs (run 9) are 223 on
+  Metal3 at ``scan_in[2]``, whose pin lies beyond the ``C0`` macro, 89 at
+  ``s_axis_tvalid`` and 44 or less at every other input (``scan_en`` 22,
+  ``scan_mode`` 14). The ten unread inputs drive no gate.
 
 Views
 -----

@@ -191,7 +191,9 @@ Test ports and antennas
 repairs free them from case analysis; the routed report lists neither net
 over a limit. Every input pin with a load (90) has an antenna diode beside
 its port buffer, so the chip's wire to it has the kit's diode limit. The
-largest block-side ratio at an input is 73, ``scan_en`` 20 (was 242).
+largest block-side ratios at inputs in the abstract are 223 on Metal3 at
+``scan_in[2]`` and 89 at ``s_axis_tvalid``, 44 or less elsewhere, and
+``scan_en`` 22 (was 242).
 
 Extra DRC rules
 ---------------
