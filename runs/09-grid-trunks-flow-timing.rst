@@ -27,7 +27,9 @@ live there too. Both synchroniser entries got shift-mode twins, and
 off the ``clk`` port net, which now also carries an input antenna diode,
 so the check took it for a leaf; the fault now takes the rule off the net
 from the ``clk`` input buffer and the check fails on it. The netlist fault
-failed because its clean run fails (Timed netlist runs, below). The record
+failed because the sign-off copies the working tree, which then held an
+unfinished change to the timed netlist runs; on a clean clone of 9c9abaf
+``make ci`` passed (26 min), its faults check with 16 of 16. The record
 fails because ``scan_en`` is now timed in shift mode and the recorded
 figures are those of run 7.
 
@@ -210,8 +212,9 @@ Not done
 --------
 
 - The timed netlist runs with their classified reset windows and the fast
-  ``move`` case are not finished, and their clean run fails on this
-  layout with two violations the classifier could not place.
+  ``move`` case are not finished. The committed runs (slow corner, four
+  cases) were not run on this layout apart from the fault's ``workload``
+  case in CI.
 - No ``--record`` run, so ``runs/signoff.csv`` still holds run 7's
   figures, and no release run.
 - The hand-off models' late clock-to-output at fast is 39 ps short of the
