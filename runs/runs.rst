@@ -121,3 +121,14 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean, extra rules too)
      - 1.84
+   * - :doc:`10 <10-record>`
+     - 4fbac0f
+     - whole sign-off ``--record`` on a clean clone, SIGNOFF PASS
+     - 3
+     - 105,969 (placed, without fill)
+     - +0.283 (sign-off)
+     - 0.00
+     - +0.075 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.84
