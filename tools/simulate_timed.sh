@@ -27,15 +27,17 @@ for file in "$@"; do
   esac
 done
 
-# The annotation is SCOPE=FILE, and its maximum values are taken. The netlist has no time unit of its own.
+# The annotation is SCOPE=FILE, and SDF_VALUES picks min or max of its triples (max unless given). The netlist has
+# no time unit of its own.
 # Negative hold limits act through the models' delayed inputs. Every timing check violation is listed in
 # a file beside the log, and a violation makes the flip-flop's output unknown as the models' notifiers
 # intend, so that a late or early path shows up as a wrong symbol.
+values=${SDF_VALUES:-max}
 mkdir -p "$(dirname "$log")"
 status=0
 poppy sim $(printf -- '-v %s ' "${models[@]}") "${arguments[@]}" \
   --top "$top" --seed "${SEED:-1}" --threads 1 --build-threads 1 --timescale 1ns/1ps \
-  -sdf "max:$annotation" -sdf_mtm max -neg_tchk -tchk_xgen -tchk_report "${log%.log}.violations" \
+  -sdf "$values:$annotation" -sdf_mtm "$values" -neg_tchk -tchk_xgen -tchk_report "${log%.log}.violations" \
   > "$log" 2>&1 || status=$?
 
 # Annotation and violations in plain words, for the checks that read the log
@@ -53,23 +55,8 @@ else
   status=1
 fi
 
-# Violations inside the windows of CHECKS_APART_NS (START:END in ns, apart by spaces) are counted apart.
-violations=${log%.log}.violations
-if [ -e "$violations" ]; then
-  awk -F '\t' -v windows="${CHECKS_APART_NS:-}" '
-    BEGIN { count = split(windows, window, " ") }
-    NR > 1 {
-      apart = 0
-      for (number = 1; number <= count; number++) {
-        split(window[number], bound, ":")
-        if ($1 >= bound[1] * 1000 && $1 < bound[2] * 1000) apart = 1
-      }
-      if (apart) inside++
-      else { outside++; if (first == "") first = $1 / 1000 }
-    }
-    END { printf "timing check violations: %d outside the windows%s, %d inside\n", outside, outside ? ", the first at " first " ns" : "", inside }
-  ' "$violations" >> "$log"
-else
+# Every violation is listed in the report, which the caller sorts
+if [ ! -s "${log%.log}.violations" ]; then
   echo "timing check violations: no report" >> "$log"
   status=1
 fi
