@@ -245,22 +245,28 @@ check-route: route $(DESIGN_BUILD)/final.def
 	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def
 	python3 scripts/check_clock_trunks.py $(DESIGN_BUILD)/final.def signoff/pending
 
-# Bench cases on the routed netlist with the slow corner's delays
-# The SDF does not depend on the layout targets, as scan-sim does not, so that a damaged copy of the
+# Bench cases on the routed netlist with back-annotated delays, at the slow corner unless a case is named
+# CASE:fast. The SDF does not depend on the layout targets, as scan-sim does not, so that a damaged copy of the
 # netlist is simulated as it is.
-NETLIST_CASES ?= move move_reset placement workload
+NETLIST_CASES ?= move move_reset placement workload move:fast
 NETLIST_SIM := $(DESIGN_BUILD)/netlist_sim
+NETLIST_CORNERS = $(sort $(foreach case,$(NETLIST_CASES),$(or $(word 2,$(subst :, ,$(case))),slow)))
 
-$(DESIGN_BUILD)/final_slow.sdf: FORCE
-	@test -e $(DESIGN_BUILD)/spef/final_slow.spef || { echo "$(DESIGN_BUILD)/spef/final_slow.spef is missing: run make spef first"; exit 1; }
-	$(call when_changed,$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/final_slow.spef flow/write_sdf.tcl \
-	  $(FLOW_COMMON) tools/tools.mk $(CONSTRAINTS),THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
-	  SPEF=$(DESIGN_BUILD)/spef/final_slow.spef STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$@ \
-	  $(LAYOUT) flow/write_sdf.tcl)
+# Delays at one corner, one corner a session. Arguments: corner.
+define timed_sdf
+$(DESIGN_BUILD)/final_$(1).sdf: FORCE
+	@test -e $(DESIGN_BUILD)/spef/final_$(1).spef || { echo "$(DESIGN_BUILD)/spef/final_$(1).spef is missing: run make spef first"; exit 1; }
+	$$(call when_changed,$$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/final_$(1).spef flow/write_sdf.tcl flow/grade.tcl \
+	  tools/tools.mk $$(CONSTRAINTS),THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
+	  CORNER=$(1) SPEF=$(DESIGN_BUILD)/spef/final_$(1).spef STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$$@ \
+	  $$(LAYOUT) flow/write_sdf.tcl)
+endef
+$(eval $(call timed_sdf,slow))
+$(eval $(call timed_sdf,fast))
 
-netlist-sim: $(DESIGN_BUILD)/final_slow.sdf
+netlist-sim: $(NETLIST_CORNERS:%=$(DESIGN_BUILD)/final_%.sdf)
 	@test -e $(DESIGN_BUILD)/final.v || { echo "$(DESIGN_BUILD)/final.v is missing: run make gds first"; exit 1; }
-	TIMED_SIMULATION=$(TIMED_SIMULATION) tests/netlist/run.sh $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final_slow.sdf \
+	TIMED_SIMULATION=$(TIMED_SIMULATION) tests/netlist/run.sh $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final_ \
 	  $(NETLIST_SIM) $(NETLIST_CASES)
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps. sources
