@@ -132,3 +132,15 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean)
      - 1.84
+   * - :doc:`11 <11-timed-netlist-checks>`
+     - b625feb, on run 9's layout
+     - timed netlist runs: four cases at slow, ``move`` at fast; timing
+       checks sorted by reset window
+     - 3
+     - 102,929 (netlist with the SDF)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
