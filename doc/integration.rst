@@ -198,8 +198,8 @@ about 17 mV at the 2 um minimum (hand estimates). We chose 150 um, twice
 the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
-sustained workload (102.1 mW at 1.2 V) is 0.56 mV on ``VDD`` and 0.55 mV on
-``VSS``, under 0.05% of the supply (run 7). Nearly all of the 2%
+sustained workload (102.3 mW at 1.2 V) is 0.64 mV (0.053%) on ``VDD`` and
+0.49 mV (0.040%) on ``VSS`` (release run 12). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -248,20 +248,22 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,244
-cycles (run 7). No ATPG patterns are delivered.
+cycles (release run 12). No ATPG patterns are delivered.
 
 Not checked
 -----------
 
-- The clock trunk rule of the grade is not met everywhere: 249 of 703
-  trunk nets keep 2.7 mm of their 213 mm of wire off Metal4 and Metal5 or
-  at default width (run 7, listed in ``signoff/pending``).
+- The clock trunk rule of the grade is not met everywhere: one of the 651
+  trunk nets keeps 0.09 um of Metal5 at default width where two
+  double-width wires meet at a via (runs 9 and 12, listed in
+  ``signoff/pending``).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
-- The timed netlist runs use the slow corner only; hold at the fast
-  corner rests on static timing.
-- The kit's extra DRC rules found no marker on an earlier layout (run 4),
-  but their run on the released layout was stopped partway (run 8).
+- The timed netlist runs take four cases at the slow corner and one
+  (``move``) at the fast corner's minimum delays; no typical corner is
+  simulated, and hold elsewhere rests on static timing (run 12).
+- The kit's extra DRC rules (862) found no marker on the released layout
+  (run 9); the release run itself does not run them.
 - Crosstalk and electromigration of the signal wires were not analyzed,
   and the metal density rules were not run.
 - Antenna ratios at the pins count only the block's own wire; the
@@ -342,7 +344,7 @@ The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs carry no derate, so the chip must apply the
 on-chip variation of the block's constraints and ``grade.tcl`` to the
 ``dfe`` instance as to any cell. The late clock-to-output time then reads
-up to 29 ps short at the fast corner, because the grade's hold aging
+up to 39 ps short at the fast corner (release run 12), because the grade's hold aging
 derate there applies to the block's clock cells alone. The early times are
 exact, so hold at the chip is not affected.
 
@@ -368,8 +370,10 @@ vias) and routes a top port to each of the 170 signal pins, with no
 router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
-``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives the same worst slack
-as the routed database:
+``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
+(release run 12). Under the constraints that the models were written
+with, which leave out the input drivers, it gives the routed database's
+within 1 ps: +0.282 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -378,19 +382,20 @@ as the routed database:
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.203
-     - +0.158
+     - +0.282
+     - +0.232
    * - fast
-     - +2.845
-     - +0.057
+     - +2.950
+     - +0.074
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
 setup, hold or clock-to-output time. Over all ports, modes and corners,
-setup and hold agree to 0.3 ps and the early clock-to-output time to
-1.6 ps. The late clock-to-output time agrees to 4.7 ps at the slow corner
-and is 27 to 29 ps short at the fast one, as said above. Some ports in the
-functional mode:
+setup and hold agree to 0.6 ps and the early clock-to-output time to
+2.3 ps. The late clock-to-output time is up to 14.7 ps long at the slow
+corner and up to 38.8 ps short at the fast one, as said above (release
+run 12). Some ports in the
+functional mode, from the same run:
 
 .. list-table::
    :header-rows: 1
@@ -403,40 +408,40 @@ functional mode:
      - fast, model
    * - ``s_axis_tdata[0]``
      - setup / hold
-     - -0.416 / 1.000
-     - -0.416 / 1.000
-     - -0.232 / 0.441
-     - -0.232 / 0.441
+     - -0.976 / 1.641
+     - -0.976 / 1.641
+     - -0.466 / 0.691
+     - -0.466 / 0.691
    * - ``s_axis_tvalid``
      - setup / hold
-     - 1.850 / 0.600
-     - 1.850 / 0.600
-     - 0.710 / 0.259
-     - 0.710 / 0.259
+     - 0.557 / 1.747
+     - 0.557 / 1.747
+     - 0.145 / 0.739
+     - 0.145 / 0.739
    * - ``s_axil_wdata[0]``
      - setup / hold
-     - -0.799 / 1.297
-     - -0.799 / 1.297
-     - -0.366 / 0.545
-     - -0.366 / 0.545
+     - -1.218 / 1.813
+     - -1.218 / 1.813
+     - -0.569 / 0.774
+     - -0.569 / 0.775
    * - ``m_axis_tdata[0]``
      - clock to output, late / early
-     - 2.844 / 2.367
-     - 2.848 / 2.367
-     - 1.165 / 0.996
-     - 1.137 / 0.996
+     - 3.686 / 3.113
+     - 3.701 / 3.113
+     - 1.459 / 1.273
+     - 1.426 / 1.273
    * - ``m_axis_tvalid``
      - clock to output, late / early
-     - 2.543 / 2.124
-     - 2.547 / 2.124
-     - 1.053 / 0.901
-     - 1.025 / 0.901
+     - 3.366 / 2.853
+     - 3.380 / 2.853
+     - 1.346 / 1.177
+     - 1.314 / 1.177
    * - ``s_axil_rdata[0]``
      - clock to output, late / early
-     - 2.545 / 2.125
-     - 2.546 / 2.125
-     - 1.041 / 0.893
-     - 1.012 / 0.893
+     - 3.256 / 2.760
+     - 3.259 / 2.760
+     - 1.334 / 1.164
+     - 1.296 / 1.164
 
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.

@@ -144,3 +144,15 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`12 <12-release-1-1>`
+     - b625feb
+     - fresh clone, ``make signoff`` under ``--release``, SIGNOFF PASS;
+       five timed netlist runs
+     - 3
+     - 105,969 (placed, without fill)
+     - +0.283 (sign-off)
+     - 0.00
+     - +0.075 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.84
