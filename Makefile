@@ -370,11 +370,34 @@ power-em: $(DESIGN_BUILD)/spef/final_slow.spef
 	  grep -v '^VDD [MTV]\|^VSS [MTV]' $(POWER_EM)/$$corner.rpt; \
 	done
 
+# Planted bad input for power-em: the chip feeds each net at one crossing only, so the whole current of the
+# slow corner passes one source, and the grid check must fail on it
+.PHONY: power-em-fault
+power-em-fault: $(DESIGN_BUILD)/spef/final_slow.spef
+	@test -e $(POWER_ACTIVITY) || { echo "FAIL $(POWER_ACTIVITY) is missing: run the sign-off first"; exit 1; }
+	@mkdir -p $(POWER_EM)/fault
+	@awk '/^sources\./ {print; keep = 1; next} /^\]/ {print; next} keep && /TopMetal1/ {print; keep = 0; next} !/TopMetal1/ {print}' \
+	  signoff/dfe.sources.toml > $(POWER_EM)/fault/one_crossing.toml
+	@test "$$(grep -c TopMetal1 $(POWER_EM)/fault/one_crossing.toml)" = 2 || { echo "FAIL the planted sources file is not one crossing a net"; exit 1; }
+	@CORNER=slow SPEF=$(DESIGN_BUILD)/spef/final_slow.spef ACTIVITY=$(POWER_ACTIVITY) \
+	  SOURCES=$(POWER_EM)/fault/one_crossing.toml SDC_FILE=constraints/func.sdc STAGE_INPUT=$(DESIGN_BUILD)/final.odb \
+	  STAGE_OUTPUT=$(POWER_EM)/fault/slow.rpt $(LAYOUT) flow/power_em.tcl > $(POWER_EM)/fault/slow.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(POWER_EM)/fault/slow.rpt | head -n 4; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL .* ratio' $(POWER_EM)/fault/slow.rpt; then \
+	    echo "PASS power-em fails on one crossing a net"; \
+	  else echo "FAIL power-em passed one crossing a net (exit $$status)"; exit 1; fi
+
+# Own checks of the fill stages on planted bad inputs
+.PHONY: fill-guards
+fill-guards:
+	$(PYTHON_EXE) tests/fill/check_guards.py
+
 # Continuous integration
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) mutant-proofs
 	$(MAKE) reset-proofs
+	$(MAKE) fill-guards
 	$(MAKE) check-place
 	$(MAKE) check-route
 	signoff run signoff/dfe.toml --only bench,placement,goals --out build/signoff/dfe.goals
@@ -391,7 +414,7 @@ ci: check-cases
 # clock reports and the hand-off views come first, because the sign-off's faults damage copies of them.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-sources check-em check-crosstalk \
-  power-em
+  power-em power-em-fault fill-guards
 
 # The timed netlist runs take over an hour on single threads, so they go beside the sign-off run.
 signoff:

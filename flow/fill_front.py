@@ -83,6 +83,19 @@ def filler_copy(source, scratch, margin):
     return die, inner, macros
 
 
+def check_fill(fill, layer, inner, macros, margin):
+    """Stops when a fill shape of the layer leaves the die's inner edge or comes within margin of an SRAM."""
+    stray = fill.count() - fill.inside(db.Region(inner)).count()
+    if stray:
+        sys.exit(f"fill_front: {stray} fill shapes on {layer}/{FILLER} outside the die's inner edge")
+    keepout = db.Region()
+    for box in macros:
+        keepout.insert(box.enlarged(margin, margin))
+    crossing = fill.interacting(keepout).count()
+    if crossing:
+        sys.exit(f"fill_front: {crossing} fill shapes on {layer}/{FILLER} reach an SRAM")
+
+
 def run_filler(paths, scratch, filled):
     # The kit's filler script finds its macros under PDK_ROOT/PDK and keeps to the hole of the seal ring
     environment = dict(os.environ, PDK="ihp-sg13g2")
@@ -121,18 +134,10 @@ def main():
         fill_top = result.top_cell()
 
         # Only the fill comes back, flat, into the design's top cell
-        keepout = db.Region()
-        for box in macros:
-            keepout.insert(box.enlarged(margin, margin))
         for layer, _ in (ACTIV, GATPOLY):
             index = result.find_layer(layer, FILLER)
             fill = db.Region() if index is None else db.Region(fill_top.begin_shapes_rec(index))
-            stray = fill.count() - fill.inside(db.Region(inner)).count()
-            if stray:
-                sys.exit(f"fill_front: {stray} fill shapes on {layer}/{FILLER} outside the die's inner edge")
-            crossing = fill.interacting(keepout).count()
-            if crossing:
-                sys.exit(f"fill_front: {crossing} fill shapes on {layer}/{FILLER} reach an SRAM")
+            check_fill(fill, layer, inner, macros, margin)
             top.shapes(layout.layer(layer, FILLER)).insert(fill)
             area = fill.area() * layout.dbu ** 2
             print(f"fill_front: layer {layer}/{FILLER} {fill.count()} shapes {area:.0f} um2, "
