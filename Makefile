@@ -66,9 +66,9 @@ $(eval $(call layout_stage,7_clock_tree.odb,6_detail_place.odb,clock_tree,tools/
 $(eval $(call layout_stage,8_global_route.odb,7_clock_tree.odb,route_global))
 $(eval $(call layout_stage,9_detail_route.odb,8_global_route.odb,route_detail))
 $(eval $(call layout_stage,9_route_repair.odb,9_detail_route.odb,route_repair))
-$(eval $(call layout_stage,9_route_trunks.odb,9_route_repair.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
 
-# Metal fill of the block's own layers by the layout tool, with rules generated from the kit's
+# Metal fill of the block's own layers by the layout tool, with rules generated from the kit's. The
+# setup repair at the crosstalk bound lays the same fill to extract it.
 FILL_RULES := $(DESIGN_BUILD)/fill_rules.json
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 export FILL_RULES
@@ -76,8 +76,10 @@ export FILL_RULES
 $(FILL_RULES): FORCE
 	$(call when_changed,$@,scripts/fill_rules.py $(KIT_RULES),PDK_ROOT=$(PDK_ROOT),python3 scripts/fill_rules.py $@)
 
-$(DESIGN_BUILD)/9_fill.odb: $(FILL_RULES)
-$(eval $(call layout_stage,9_fill.odb,9_route_trunks.odb,fill,$(FILL_RULES)))
+$(DESIGN_BUILD)/9_route_eco.odb $(DESIGN_BUILD)/9_fill.odb: $(FILL_RULES)
+$(eval $(call layout_stage,9_route_eco.odb,9_route_repair.odb,route_eco,flow/fill_common.tcl $(FILL_RULES)))
+$(eval $(call layout_stage,9_route_trunks.odb,9_route_eco.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
+$(eval $(call layout_stage,9_fill.odb,9_route_trunks.odb,fill,flow/fill_common.tcl $(FILL_RULES)))
 $(eval $(call layout_stage,final.def,9_fill.odb,finish))
 
 # GDS of the routed design, with the kit's cell and SRAM layouts, and the Activ and GatPoly fill of the kit's
@@ -95,7 +97,7 @@ density: $(DESIGN_BUILD)/final.gds
 
 # Parasitics of the routed design, one SPEF a corner from one extraction
 $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v: $(DESIGN_BUILD)/final.def ;
-$(eval $(call layout_stage,spef/final_slow.spef,final.odb,extract))
+$(eval $(call layout_stage,spef/final_slow.spef,final.odb,extract,flow/fill_common.tcl))
 $(DESIGN_BUILD)/spef/final_fast.spef $(DESIGN_BUILD)/spef/final_fill_slow.spef $(DESIGN_BUILD)/spef/final_fill_fast.spef: \
   $(DESIGN_BUILD)/spef/final_slow.spef ;
 
@@ -259,6 +261,7 @@ check-handoff: handoff
 check-route: route $(DESIGN_BUILD)/final.def
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_repair.odb.log
+	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_eco.odb.log
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_trunks.odb.log
 	python3 scripts/check_clock_tree.py $(DESIGN_BUILD)/7_clock_tree.odb.log
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_route_repair.odb.log signoff/pending
@@ -332,25 +335,32 @@ CROSSTALK_MODES := func shift
 CROSSTALK_SESSIONS := $(foreach mode,$(CROSSTALK_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 CROSSTALK_REPORTS := $(CROSSTALK_SESSIONS:%=$(CROSSTALK)/%.rpt)
 CROSSTALK_FILL_REPORTS := $(CROSSTALK_SESSIONS:%=$(CROSSTALK)/fill/%.rpt)
+CROSSTALK_MIXED_REPORTS := $(CROSSTALK_SESSIONS:%=$(CROSSTALK)/mixed/%.rpt)
 
-# Arguments: mode, corner, report folder, SPEF stem.
+# Arguments: mode, corner, report folder, SPEF stem, and the late side's SPEF stem where it differs.
 define crosstalk_report
 $(3)/$(1)_$(2).rpt: $(DESIGN_BUILD)/spef/final_slow.spef FORCE
-	$$(call when_changed,$$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/$(4)_$(2).spef flow/crosstalk.tcl \
+	$$(call when_changed,$$@,$(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/spef/$(4)_$(2).spef \
+	  $(if $(5),$(DESIGN_BUILD)/spef/$(5)_$(2).spef) flow/crosstalk.tcl \
 	  flow/grade.tcl tools/tools.mk $$(CONSTRAINTS),THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
-	  CORNER=$(2) SPEF=$(DESIGN_BUILD)/spef/$(4)_$(2).spef SDC_FILE=constraints/$(1).sdc \
-	  STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$$@ $$(LAYOUT) flow/crosstalk.tcl)
+	  CORNER=$(2) SPEF=$(DESIGN_BUILD)/spef/$(4)_$(2).spef $(if $(5),SPEF_LATE=$(DESIGN_BUILD)/spef/$(5)_$(2).spef) \
+	  SDC_FILE=constraints/$(1).sdc STAGE_INPUT=$(DESIGN_BUILD)/final.odb STAGE_OUTPUT=$$@ $$(LAYOUT) flow/crosstalk.tcl)
 endef
 $(foreach mode,$(CROSSTALK_MODES),$(foreach corner,slow fast,\
   $(eval $(call crosstalk_report,$(mode),$(corner),$(CROSSTALK),final))\
-  $(eval $(call crosstalk_report,$(mode),$(corner),$(CROSSTALK)/fill,final_fill))))
+  $(eval $(call crosstalk_report,$(mode),$(corner),$(CROSSTALK)/fill,final_fill))\
+  $(eval $(call crosstalk_report,$(mode),$(corner),$(CROSSTALK)/mixed,final,final_fill))))
 
+# The grounded fill bounds the floating fill's capacitance from above and no fill from below, so the
+# mixed reports, late arrivals on the first and early ones on the second, are the bound of the
+# delivered layout.
 .PHONY: crosstalk check-crosstalk
-crosstalk: $(CROSSTALK_REPORTS) $(CROSSTALK_FILL_REPORTS)
+crosstalk: $(CROSSTALK_REPORTS) $(CROSSTALK_FILL_REPORTS) $(CROSSTALK_MIXED_REPORTS)
 
-check-crosstalk: $(CROSSTALK_REPORTS) $(CROSSTALK_FILL_REPORTS)
+check-crosstalk: $(CROSSTALK_REPORTS) $(CROSSTALK_FILL_REPORTS) $(CROSSTALK_MIXED_REPORTS)
 	python3 scripts/check_crosstalk.py $(CROSSTALK_REPORTS)
 	python3 scripts/check_crosstalk.py $(CROSSTALK_FILL_REPORTS)
+	python3 scripts/check_crosstalk.py $(CROSSTALK_MIXED_REPORTS)
 
 # Static drop and electromigration of the supply grid at both corners, fed at the chip's crossings, with
 # the activity of the sign-off's workload run, which must come first
