@@ -95,6 +95,17 @@ $(DESIGN_BUILD)/final.gds: $(DESIGN_BUILD)/final.def FORCE
 density: $(DESIGN_BUILD)/final.gds
 	signoff run signoff/dfe.density.toml --only drc --out build/signoff/dfe.density
 
+# The kit's extra DRC rules on the GDS as built, which a release of this size leaves out. The sign-off's
+# configuration with them on is written beside the build, since an included file cannot turn them on.
+EXTRA_CONFIG := build/signoff/dfe.extra.toml
+.PHONY: extra-drc
+extra-drc:
+	@test -e $(DESIGN_BUILD)/final.gds || { echo "FAIL $(DESIGN_BUILD)/final.gds is missing: make gds first"; exit 1; }
+	@mkdir -p $(dir $(EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/dfe.toml > $(EXTRA_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_CONFIG) || { echo "FAIL no extra_rules setting in signoff/dfe.toml"; exit 1; }
+	signoff run $(EXTRA_CONFIG) --only drc --out build/signoff/dfe.extra
+
 # Parasitics of the routed design, one SPEF a corner from one extraction
 $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v: $(DESIGN_BUILD)/final.def ;
 $(eval $(call layout_stage,spef/final_slow.spef,final.odb,extract,flow/fill_common.tcl))
