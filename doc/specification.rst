@@ -414,9 +414,10 @@ A Metal5 strap carries at most the current of its cell, 0.12 mA, for which
 leaves the strap a resistance of 3.9 ohm between two TopMetal1 straps,
 and a crossing with a 5.0 um TopMetal1 strap then holds one row of five
 TopVia1 cuts, over the two cuts that the kit asks of a wire 1.4 um wide.
-Five cuts carry 7 mA at 1.4 mA a cut. The technology file gives these
-limits without a temperature. We apply them at 125 C without a further
-derate, since every figure above stays 30 times or more below its limit.
+Five cuts carry 7 mA at 1.4 mA a cut. These are the kit's limits as
+given. Graded to 15 years at 125 C they fall to 0.428 of that (see
+Electromigration), and every figure above still stays ten times or more
+below its limit.
 
 A 2.0 um strap and its spacing block seven of the 0.42 um Metal5 tracks.
 With one strap of each net every 75.6 um, the grid takes 14 of 180
@@ -425,6 +426,331 @@ need three tracks each at double width and spacing, the rest. Each strap
 lies on a rail of its own net, so that the rails' via stacks next to it,
 which belong to the other net, keep 2.5 um of Metal5 spacing. The
 measured drop is in the run records.
+
+Electromigration
+----------------
+
+Every wire and via of the block must carry its current for 15 years at
+125 C junction. The kit's limits are average DC current densities, and
+we hold three kinds of current to them: the switching current of the
+clock nets, the switching current of the data nets, and the supply
+current in the grid.
+
+Kit limits
+~~~~~~~~~~
+
+The process specification (SG13G2 Process Specification, section 2.15,
+Maximum Current Densities, with its measurement note A.v) gives the
+limits below. They were estimated from the process qualification's
+electromigration tests to give less than 0.01% failures in 11 years at
+105 C. The technology LEF carries the same numbers as ``DCCURRENTDENSITY
+AVERAGE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - process specification
+     - graded to 15 years at 125 C
+   * - Metal1
+     - 1 mA/um, and 0.36 mA for a wire 0.16 to 0.36 um wide
+     - 0.428 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um, and 0.6 mA for a wire 0.2 to 0.3 um wide
+     - 0.856 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 6.42 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 6.85 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per via
+     - 171 uA per cut
+   * - TopVia1
+     - 1.4 mA per via
+     - 599 uA per cut
+   * - TopVia2
+     - 10 mA per via
+     - 4.28 mA per cut
+
+We apply the width figures as current per micron of drawn width at every
+width, which for narrow wires is below the specification's fixed figure
+(0.4 mA against 0.6 mA for a 0.2 um Metal2 wire, before grading).
+
+The LEF reference defines a cut layer's current density per square
+micron of cut. The kit's LEF copies the per-via figures into that field,
+so read literally it would allow a 0.19 um Via1 cut 14 uA instead of
+0.4 mA, 28 times less (5.7 times less for TopVia1, 1.2 times for
+TopVia2). We follow the process specification and take the figure per
+cut. Note that a tool reading the LEF by its definition flags the block's
+single-cut vias: on this layout 9,889 nets would exceed it, the worst
+(``clknet_3_0_0_clk`` on Via4) by 7.2 times.
+
+Grading to 125 C and 15 years
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take the limits from 105 C and 11 years to 125 C and 15 years with
+Black's equation, in which the median life goes as ``J^-n exp(Ea/kT)``.
+The process specification gives neither the activation energy nor the
+current exponent, so both are assumptions. We use ``n = 2`` and
+``Ea = 0.9 eV``, the top of the usual range for aluminium lines, because
+a higher activation energy derates more when the temperature rises. The
+lines are aluminium: the sheet resistance and thickness in sections 2.13
+and 2.16 give about 4.6e-8 ohm m on Metal1. We apply the same constants
+to the vias.
+
+Going from 105 C to 125 C shortens the life by ``exp(0.9 eV / k x
+(1/378.15 K - 1/398.15 K)) = 4.01``, and asking for 15 instead of 11
+years by another 1.36. The current that gives the same failure fraction
+is therefore ``(11/15 / 4.01)^(1/2) = 0.428`` of the kit's figure. With
+``Ea = 0.7 eV`` the factor would be 0.50, and with ``n = 1`` it would be
+0.18. At 0.18 the two clock trunks whose ratio below is over 0.43
+(0.464 and 0.460, both on Metal1) would exceed their limit by up to 9%,
+and every other figure would stay within it, so the choice of exponent
+matters only there. The specification also notes that
+the same table holds for 20 years at 125 C on the radiation-hard SG13RH;
+we do not take that over to SG13G2.
+
+Switching current
+~~~~~~~~~~~~~~~~~
+
+A net that is charged ``a`` times a cycle at clock frequency ``f`` draws
+an average current of ``C V f a`` out of its driver's supply pin, and
+returns the same charge to ground on the falling edges. Inside the net
+the current flows out on a rise and back on a fall, so its true average
+is zero. We take the one-direction average as the DC current the kit's
+limit applies to. That is conservative, because a wire carrying current
+both ways partly heals. It leaves out two things the kit has no limit
+for: the RMS current, which heats the wire above the junction
+temperature (a clock net's RMS current can be several times its
+average, because its charge flows only during the edges), and the peak
+current of an edge.
+
+The values used are:
+
+- ``C``: the net's wire capacitance from the slow-corner SPEF (the
+  extraction's nominal values times 1.12), coupling included as if to
+  ground, plus the input capacitance of every pin on the net (the larger
+  of the slow and fast Liberty), plus 20 fF on an output port.
+- ``V``: 1.32 V, the fast corner's supply. The charge of a transition
+  grows with both voltage and capacitance, and no corner has a larger
+  value of either, so their product bounds every corner.
+- ``f``: 125 MHz.
+- ``a``: 1 for every clock net, which charges once a cycle, and 0.5 for
+  every other net. A data net changes at most once a cycle, so it rises
+  at most once every two cycles. The ``aclk`` tree runs at 62.5 MHz and is
+  charged at the ``clk`` rate, which overstates it twice.
+
+We then put all of a net's current through its narrowest wire on each
+layer and through its via with the fewest cuts on each cut layer. This
+bound ignores that only the wire next to the driver carries the whole
+current. Wires of a clock trunk that the router tapers to the default
+width near a pin count at that width. Patches that the router adds to
+fill a notch or a minimum area are left out, because they lie over a
+wire, via or pin of the same net.
+
+``scripts/check_em.py`` makes this check from the routed DEF and the
+SPEF, prints the worst net of each layer and the busiest nets of each
+kind, and fails when any net is over its graded limit or when an input
+cannot be read. The planted fault ``tests/faults/em_narrow_wire.py``
+narrows the clock trunk rule's Metal5 width in a copy of the DEF to
+0.02 um, and the check then fails on 73 nets.
+
+On the Release 1.2 layout (run 14) every net passes the conservative
+bound, so no net needs the finer estimate (the current of each segment
+from the capacitance downstream of it). The worst of each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - graded limit
+     - worst current
+     - at
+     - ratio
+     - net
+   * - Metal1
+     - 0.428 mA/um
+     - 31.8 uA
+     - 0.16 um
+     - 0.46
+     - ``clknet_0__000601_``
+   * - Via1
+     - 171 uA a cut
+     - 44.8 uA
+     - 1 cut
+     - 0.26
+     - ``clknet_3_0_0_clk``
+   * - Metal2
+     - 0.856 mA/um
+     - 40.9 uA
+     - 0.20 um
+     - 0.24
+     - ``clknet_3_1_0_clk``
+   * - Via2
+     - 171 uA a cut
+     - 44.8 uA
+     - 1 cut
+     - 0.26
+     - ``clknet_3_0_0_clk``
+   * - Metal3
+     - 0.856 mA/um
+     - 44.8 uA
+     - 0.20 um
+     - 0.26
+     - ``clknet_3_0_0_clk``
+   * - Via3
+     - 171 uA a cut
+     - 44.8 uA
+     - 1 cut
+     - 0.26
+     - ``clknet_3_0_0_clk``
+   * - Metal4
+     - 0.856 mA/um
+     - 33.5 uA
+     - 0.20 um
+     - 0.20
+     - ``clknet_leaf_16_clk``
+   * - Via4
+     - 171 uA a cut
+     - 44.8 uA
+     - 1 cut
+     - 0.26
+     - ``clknet_3_0_0_clk``
+   * - Metal5
+     - 0.856 mA/um
+     - 44.8 uA
+     - 0.40 um
+     - 0.13
+     - ``clknet_3_0_0_clk``
+
+By kind of net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - largest current
+     - worst ratio
+   * - clock trunks (rule ``clock_trunk``), from the ``clk`` input buffer
+       down
+     - 653
+     - 44.8 uA (``clknet_3_0_0_clk``, 271 fF)
+     - 0.46 (``clknet_0__000601_`` on Metal1)
+   * - clock leaves
+     - 2,072
+     - 17.5 uA (``clknet_leaf_4__000591_``, 106 fF)
+     - 0.20 (``clknet_leaf_533_clk`` on Metal1)
+   * - data nets
+     - the other wired nets
+     - 15.6 uA (``net26613``, 190 fF)
+     - 0.23 (``net26613`` on Metal1)
+
+The root of the ``clk`` tree carries little: the port net 2.3 uA, the
+net from the input buffer to the root buffer 5.1 uA and the root buffer's
+net 16.2 uA. The most current flows a few levels further down, where a
+buffer drives long double-width Metal4 and Metal5 wires to the next
+level. The tightest figures are on Metal1, where a trunk net leaves its
+driver over a 0.16 um pin wire: 31.8 uA against 68 uA. A clock net on a
+single Via1 cut may carry up to 171 uA, which at 1.32 V and 125 MHz is
+1.04 pF of load, about four times the largest clock net of the block.
+
+Supply grid
+~~~~~~~~~~~
+
+``flow/power_em.tcl`` solves the ``VDD`` and ``VSS`` grids in the layout
+tool with electromigration reporting on, one corner a session. The
+sources are 5 um squares at the chip's TopMetal2 crossings (435 on
+``VDD``, 396 on ``VSS``), and each cell's
+current comes from the timer's power at that corner with the sign-off's
+activity of the sustained workload (every one of 379,223 pins
+annotated). The solver's current file gives the current of every wire
+piece and via connection but not its width or cut count, so the script
+divides the largest current on each layer by the narrowest wire of the
+net on that layer, and holds every via connection to one cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - power
+     - worst drop ``VDD``
+     - worst drop ``VSS``
+   * - slow, 1.08 V, 125 C
+     - 65.8 mW
+     - 3.25 mV (0.30%)
+     - 4.27 mV (0.40%)
+   * - fast, 1.32 V, -40 C
+     - 96.9 mW
+     - 4.05 mV (0.31%)
+     - 5.22 mV (0.40%)
+
+The largest currents, at the fast corner, which has the larger supply
+current of the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``VDD``
+     - ``VSS``
+     - graded limit
+     - worst ratio
+   * - Metal1 (rails, 0.44 um)
+     - 21.6 uA
+     - 32.9 uA
+     - 188 uA
+     - 0.18
+   * - Via1
+     - 38.6 uA
+     - 34.3 uA
+     - 171 uA (one cut)
+     - 0.23
+   * - Via2 to Via4
+     - 29.2 uA
+     - 26.3 uA
+     - 171 uA (one cut)
+     - 0.17
+   * - Metal2 to Metal4
+     - 9.5 uA
+     - 9.4 uA
+     - 171 uA (0.20 um)
+     - 0.06
+   * - Metal5 (narrowest piece 0.62 um)
+     - 26.4 uA
+     - 23.9 uA
+     - 531 uA
+     - 0.05
+   * - TopVia1
+     - 36.9 uA
+     - 33.4 uA
+     - 599 uA (one cut)
+     - 0.06
+   * - TopMetal1 (5.0 um)
+     - 251 uA
+     - 229 uA
+     - 32.1 mA
+     - 0.008
+
+The sign-off's power figure, 102.3 mW at 1.2 V, is 85 mA, 16% more than
+the fast corner's 73 mA. Scaled by that, the grid's worst ratio is 0.26,
+on a rail's Via1 stack. The grid carries its current with a margin of
+3.8 or more on every layer, with each via counted as a single cut where
+the stacks have 12 (Via1 to Via4) and 5 (TopVia1).
+
+The drop that the layout tool reads is 5 to 8 times the sign-off's at
+the same pins (0.053% and 0.040% at 102.3 mW in run 12). Giving it the
+technology LEF's sheet resistances in place of the corners' fitted layer
+values changed no figure, so the cause is not yet known. Both drops are
+far below the 2% target, and the ratios above depend on how the current
+divides between branches more than on the absolute resistance.
+
+``make power-em`` fails when any ratio is over 1 or a report cannot be
+read. ``make power-em-fault`` feeds each net at a single crossing, and
+the check must fail on it: the rails near that crossing then carry up to
+3.9 times their limit on Metal1 and 2.5 times on Via1.
 
 Grade
 -----
