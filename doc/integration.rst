@@ -32,7 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, run 9), and are
+from the sessions that wrote the models (``make handoff``, runs 9 and
+14), and are
 the same in both modes.
 
 .. list-table::
@@ -199,7 +200,7 @@ the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
 sustained workload (102.3 mW at 1.2 V) is 0.64 mV (0.053%) on ``VDD`` and
-0.49 mV (0.040%) on ``VSS`` (release run 12). Nearly all of the 2%
+0.49 mV (0.040%) on ``VSS`` (release runs 12 and 14). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -212,6 +213,104 @@ chip places and routes nothing over the block below TopMetal2. The
 outline includes the block's own ring between its core and its edge, so
 the chip's cells may abut it. The kit's SRAMs inside the block are black
 boxes to the sign-off decks, as they are at the chip.
+
+Fill and density
+----------------
+
+The block fills every layer it owns, in its top cell, on each layer's
+fill datatype (22). Metal1 to Metal5 and TopMetal1 are filled by the
+layout tool with squares of 1 to 5 um (5 and 10 um on TopMetal1), with
+spacings taken from the kit's rules at build time. Activ and GatPoly are
+filled by the kit's own filler. The fill keeps its distance from every
+wire, pin and SRAM outline and from the block's edge (1.0 um on Metal1,
+0.5 on Metal2, 0.6 on Metal3, 1.3 on Metal4 and Metal5, 7 um on
+TopMetal1). TopMetal2 carries nothing of the block.
+
+The chip must lay none of its own fill inside the block's outline on
+Activ, GatPoly and Metal1 to TopMetal1, for example by giving the
+outline to its filler as a keep-out on those layers, and must keep its
+fill next to the outline at the kit's fill spacing to metal, since the
+block's own wires and fill may come within that spacing of the edge.
+TopMetal2 over the block is the chip's. The block's GDS alone fails the
+kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
+TopMetal2, and the chip's straps and fill must bring the chip's
+TopMetal2 density over the block within that rule like everywhere else.
+The density rules of every other layer pass on the block's GDS alone
+(run 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+   * - Activ
+     - 35.47%
+   * - GatPoly
+     - 22.15%
+   * - Metal1
+     - 37.14%
+   * - Metal2
+     - 37.23%
+   * - Metal3
+     - 36.52%
+   * - Metal4
+     - 38.54%
+   * - Metal5
+     - 37.31%
+   * - TopMetal1
+     - 34.21%
+
+The delivered SPEF holds no fill, as the sign-off's extraction does not.
+The fill is floating, so its capacitance lies between none and that of
+the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
+is 2.419 to 2.868 ns (skew 0.448 ns), 0.164 ns later than without fill,
+and at fast 0.988 to 1.207 ns (skew 0.219 ns), 0.061 to 0.065 ns later
+(run 14). A chip that balances its clock to the block's insertion should
+take these as the upper end of the range.
+
+Crosstalk and electromigration
+------------------------------
+
+The timing models and the sign-off take no account of a switching
+neighbour. Inside the block, the flow bounds it with late arrivals that
+count every coupling twice and early ones that count none, on three sets
+of parasitics. Setup is at slow and hold at fast, in the functional mode
+(scan shift has more margin in every case), run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup
+     - hold
+   * - delivered SPEF, nominal
+     - +0.283 ns
+     - +0.078 ns
+   * - delivered SPEF, at the bound
+     - +0.276 ns
+     - +0.067 ns
+   * - fill grounded on both sides, at the bound
+     - +0.181 ns
+     - +0.069 ns
+   * - late side with the fill grounded, early side without, at the bound
+     - +0.163 ns
+     - +0.038 ns
+
+The last row is the bound of the delivered layout. The clock trunks are
+routed at double width and spacing on Metal4 and Metal5, so they couple
+0.00015 fF/um to their neighbours, against 0.039 fF/um on
+signal nets. At the bound on the delivered SPEF, no ``clk`` sink
+arrives more than 9 ps later and its skew grows by 5 ps. Paths through the
+block's ports are bounded only up to the port with the constraints'
+budgets, so the chip bounds the wire beyond the pin with its own
+neighbours.
+
+Every wire and via of the block carries its switching or supply current
+within the kit's limits graded to 15 years at 125 C (derivation in the
+block's specification, section Electromigration). The worst signal or
+clock wire is at 0.46 of its limit (a clock trunk's Metal1 pin wire)
+and the worst grid via at 0.23 (run 14). The TopVia2 arrays and the
+TopMetal2 straps over the block are the chip's to size.
 
 Test
 ----
@@ -248,7 +347,7 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,244
-cycles (release run 12). No ATPG patterns are delivered.
+cycles (release runs 12 and 14). No ATPG patterns are delivered.
 
 Not checked
 -----------
@@ -264,8 +363,11 @@ Not checked
   simulated, and hold elsewhere rests on static timing (run 12).
 - The kit's extra DRC rules (862) found no marker on the released layout
   (run 9); the release run itself does not run them.
-- Crosstalk and electromigration of the signal wires were not analyzed,
-  and the metal density rules were not run.
+- Crosstalk is bounded with the fill grounded, which is not a bound for
+  coupling through floating fill to a switching neighbour.
+- The electromigration limits are graded with an activation energy and
+  current exponent that the process specification does not give
+  (Ea = 0.9 eV, n = 2), and RMS and peak currents are not checked.
 - Antenna ratios at the pins count only the block's own wire; the
   abstract carries them for the chip's antenna check. Every input pin
   that drives a gate (90 of 100) has an antenna diode beside its port
@@ -344,7 +446,7 @@ The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs carry no derate, so the chip must apply the
 on-chip variation of the block's constraints and ``grade.tcl`` to the
 ``dfe`` instance as to any cell. The late clock-to-output time then reads
-up to 39 ps short at the fast corner (release run 12), because the grade's hold aging
+up to 39 ps short at the fast corner (release runs 12 and 14), because the grade's hold aging
 derate there applies to the block's clock cells alone. The early times are
 exact, so hold at the chip is not affected.
 
@@ -371,9 +473,9 @@ router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(release run 12). Under the constraints that the models were written
+(release run 14). Under the constraints that the models were written
 with, which leave out the input drivers, it gives the routed database's
-within 1 ps: +0.282 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
+within 1 ps: +0.283 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +484,11 @@ within 1 ps: +0.282 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.282
+     - +0.283
      - +0.232
    * - fast
-     - +2.950
-     - +0.074
+     - +2.943
+     - +0.077
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
@@ -394,8 +496,9 @@ setup, hold or clock-to-output time. Over all ports, modes and corners,
 setup and hold agree to 0.6 ps and the early clock-to-output time to
 2.3 ps. The late clock-to-output time is up to 14.7 ps long at the slow
 corner and up to 38.8 ps short at the fast one, as said above (release
-run 12). Some ports in the
-functional mode, from the same run:
+runs 12 and 14). Some ports in the
+functional mode, from release run 12 (in run 14 ``s_axis_tdata[0]`` reads
+-1.079 / 1.728 at slow, after the repair at the crosstalk bound):
 
 .. list-table::
    :header-rows: 1
