@@ -168,3 +168,37 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - TM2.c only (density deck)
      - 
+   * - :doc:`14 <14-release-1-2>`
+     - 84e5ce6
+     - fresh clone, ``make signoff`` under ``--release``, filled GDS,
+       SIGNOFF PASS; crosstalk-bound repair stage; five timed netlist runs
+     - 3
+     - 106,180 (placed, without fill)
+     - +0.283 (sign-off), +0.163 at the crosstalk bound with fill
+     - 0.00
+     - +0.076 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.84
+   * - :doc:`15 <15-density>`
+     - b602736
+     - the kit's density rules on the filled GDS
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
+   * - :doc:`16 <16-extra-drc>`
+     - 84e5ce6
+     - the kit's extra DRC rules on the release 1.2 GDS
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
