@@ -352,17 +352,17 @@ cycles (release runs 12 and 14). No ATPG patterns are delivered.
 Not checked
 -----------
 
-- The clock trunk rule of the grade is not met everywhere: one of the 651
-  trunk nets keeps 0.09 um of Metal5 at default width where two
-  double-width wires meet at a via (runs 9 and 12, listed in
+- The clock trunk rule of the grade is not met everywhere: one of the 653
+  trunk nets keeps 0.1 um of Metal5 at default width where two
+  double-width wires meet at a via (runs 9, 12 and 14, listed in
   ``signoff/pending``).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
 - The timed netlist runs take four cases at the slow corner and one
   (``move``) at the fast corner's minimum delays; no typical corner is
   simulated, and hold elsewhere rests on static timing (run 12).
-- The kit's extra DRC rules (862) found no marker on the released layout
-  (run 9); the release run itself does not run them.
+- The kit's extra DRC rules (862) found no marker on the filled release
+  GDS (run 16); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
   coupling through floating fill to a switching neighbour.
 - The electromigration limits are graded with an activation energy and
