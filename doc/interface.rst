@@ -102,6 +102,20 @@ are reserved: inputs are ignored, outputs are driven low.
      - out
      - clk
      - chain outputs
+   * - ``mbist_start``
+     - in
+     - clk
+     - a rising edge starts the memory self-test (production test)
+   * - ``mbist_done``
+     - out
+     - clk
+     - the last self-test has finished; low during a test and after
+       ``rst_n``
+   * - ``mbist_fail``
+     - out
+     - clk
+     - the last self-test found a failing memory; valid while
+       ``mbist_done`` is high, low otherwise
 
 The sample and symbol streams have no ``tready``. The trellis decoder must
 take every symbol in the cycle in which ``m_axis_tvalid`` is high.
@@ -153,11 +167,12 @@ Resets
      - 4 ``aclk`` periods (64 ns)
      - the datapath, the memories' fill counts, the estimator, placement
        and every register of the map; the ``clk`` end of the AXI
-       handshakes
+       handshakes; a memory self-test and its results
    * - ``aresetn``
      - 4 ``aclk`` periods (64 ns)
      - the AXI4-Lite channel logic and both ends of its handshakes; the
-       datapath, the registers and the latency carry on untouched
+       datapath, the registers, a memory self-test and the latency carry
+       on untouched
 
 Both resets are asserted asynchronously to the pins and released through
 two-stage synchronizers. Flip-flops whose outputs are read in the other
@@ -307,6 +322,30 @@ where the table says otherwise.
      - RO
      - 
      - ``[15:0]`` the selected coefficient, sign-extended to 32 bits
+   * - 0x200
+     - ``MBIST_CONTROL``
+     - WO
+     - 0000_0000
+     - ``[0]`` write 1 to start the memory self-test; reads zero
+   * - 0x204
+     - ``MBIST_STATUS``
+     - RO
+     - 0000_0000
+     - ``[0]`` busy, ``[1]`` done, ``[2]`` a memory failed (set at its
+       first failing compare), ``[25:16]`` fail flag of memory 0 to 9
+   * - 0x208
+     - ``MBIST_FAILURE``
+     - RO
+     - 0000_0000
+     - the first failure: ``[8:0]`` word address, ``[9]`` port (0 A, 1
+       B), ``[13:10]`` memory, ``[18:16]`` element (0 to 6 for M0 to
+       M6), ``[22:20]`` background, ``[31]`` valid
+   * - 0x240 + 4m
+     - ``MBIST_ADDRESS[m]``
+     - RO
+     - 0000_0000
+     - the first failure of memory ``m`` (0 to 9): ``[8:0]`` word
+       address, ``[9]`` port, ``[31]`` valid
 
 ``FB_OFFSET[f]`` exists for ``f`` below the number of feedback clusters;
 above it the address is unmapped. The targets of ``COEF_SELECT`` and
@@ -395,3 +434,68 @@ Order between requests
    * - write and read of one two-port word (delay line, history)
      - never happens: the write address runs ahead of every read address
        by at least one word
+
+Memory self-test
+----------------
+
+The production test starts the self-test with a rising edge of
+``mbist_start`` (sampled on ``clk``), after ``rst_n`` and with
+``scan_mode`` and ``scan_en`` low, waits for ``mbist_done`` and reads
+``mbist_fail``. ``mbist_done`` rises 54,275 ``clk`` edges after the
+first edge that samples ``mbist_start`` high. After a scan test,
+``rst_n`` must be pulsed before the self-test. In the field, software
+writes 1 to ``MBIST_CONTROL[0]``, polls ``MBIST_STATUS`` until done is
+set, and reads the fail flags, ``MBIST_FAILURE`` and
+``MBIST_ADDRESS[m]``. The algorithm, the compared bits and the test time
+are in the specification (Memory self-test).
+
+The three ports are timed on ``clk``. ``mbist_start`` has an input
+budget of 4.0 ns after the edge (0 ns minimum), and ``mbist_done`` and
+``mbist_fail`` an output budget of 4.0 ns before it (0 ns minimum), like
+every port in shift mode. Both outputs come straight from flip-flops.
+
+While a test is busy the datapath is held as under ``rst_n`` and
+restarts as after it when the test ends. The registers and the AXI4-Lite
+slave keep working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - request during a test, or a test during
+     - outcome
+   * - start while the sample stream runs
+     - the test starts at the next edge; samples are ignored and not
+       counted from then until the test ends, ``m_axis_tvalid`` falls and
+       the symbols in flight are lost. After the test the block starts
+       as after ``rst_n``, with the register settings kept
+   * - start during a cluster move (a request pending or a refill running)
+     - the move is dropped, every pending request is cleared and every
+       offset returns to its reset value, as under ``rst_n``
+   * - start while the impulse estimate runs
+     - the capture and estimate are dropped; ``STATUS[0]`` falls. The
+       next field sync after the test starts a new capture
+   * - start (pin or register) while a test runs
+     - ignored; the running test and its results are unchanged
+   * - ``rst_n`` during a test
+     - the test stops, busy, done and every result are cleared and
+       ``mbist_done`` stays low; no test starts at the release
+   * - ``aresetn`` during a test
+     - the test runs on; only the AXI4-Lite transfers are affected, as
+       in the table of resets
+   * - AXI read of ``MBIST_STATUS``, ``MBIST_FAILURE`` or
+       ``MBIST_ADDRESS[m]`` during a test
+     - returns the state at the read: busy set, done clear, and the fail
+       flags and first failures found so far
+   * - AXI read of ``COEF_DATA`` during a test, or waiting when a test
+       starts
+     - completes at once with zero
+   * - AXI offset write during a test
+     - returns ``OKAY``; the request is dropped with the rest of the
+       placement state
+   * - AXI write of a setting during a test
+     - takes effect as usual and applies when the datapath restarts
+   * - scan (``scan_mode`` high) during a test
+     - not allowed; scan_mode releases the datapath's hold, and a test
+       must be started again after ``rst_n``
+

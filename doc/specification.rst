@@ -288,8 +288,9 @@ Memories
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - impulse estimate: 5,120 magnitudes, five 12-bit values a word
 
-Each macro sits in a wrapper that ties its BIST pins inactive, its bit
-mask to all ones and ``A_DLY``/``B_DLY`` to 1. The two-ports have no
+Each macro sits in a wrapper that ties its BIST pins inactive and
+``A_DLY``/``B_DLY`` to 1, and holds its bit mask at all ones except in
+the memory self-test. The two-ports have no
 conflict handling, so the delay line and history never read a word in
 the cycle in which it is written. The macros hold old data after reset,
 so each memory keeps a fill count and a read of a word not written since
@@ -303,6 +304,165 @@ accepted, so the heads of the moved window are read at the new offset from
 then on, and its older entries are refilled in spare cycles up to the
 shift of symbol ``n_c + 3``: 31 history words for a feedback window, and
 four samples a slot over three slots for a pre-echo window.
+
+Memory self-test
+----------------
+
+Scan stops at the macros' pins, so the ten macros are tested by a memory
+self-test, ``u_mbist``, on ``clk`` in functional mode. A central sequencer
+runs one March sequence per macro type, and the macros of a type are
+tested in parallel. Each macro is driven through its functional pins by a
+multiplexer in its wrapper ahead of the address, data, mask and enable
+pins; the BIST pins stay tied off. The wrapper expands the background
+into the write data, so only the background number and its polarity run
+to the macro. A collar at each macro takes the word from the read data
+registers that the datapath already has, compares it with the expected
+word and keeps a sticky fail flag and the first failing address. A
+two-port has one collar for both ports. No ``DOUT`` pin gains a load.
+
+Algorithm
+~~~~~~~~~
+
+Each port of each macro runs March C- over every background in turn,
+then one masked-write element. A two-port tests port A and then port B.
+``D`` stands for the background and ``~D`` for its inverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on word ``i``
+   * - M0
+     - up
+     - write ``D``
+   * - M1
+     - up
+     - read ``D``, write ``~D``; a two-port's other port reads word
+       ``i - 1`` (expecting ``~D``) in the cycle of the write, for
+       ``i`` above 0
+   * - M2
+     - up
+     - read ``~D``, write ``D``
+   * - M3
+     - down
+     - read ``D``, write ``~D``
+   * - M4
+     - down
+     - read ``~D``, write ``D``
+   * - M5
+     - up
+     - read ``D``
+   * - M6
+     - up
+     - write ones under mask ``S1``, write zeros under mask ``~S1``,
+       read ``S1``; after the last background only
+
+Every operation takes one cycle, and the read and the write of one word
+follow each other. Background 0 is solid (all zeros). Background ``k``
+from 1 to ``B - 1`` is stripe ``Sk``, in which bit ``j`` of the word
+equals bit ``k - 1`` of ``j``. ``B - 1`` is log2 of the used width,
+rounded up. The stripes run first, 1 to ``B - 1``, and the solid
+background last, so M6 starts from an all-zero array. A mask bit of 1
+lets its data bit be written. M6 checks that every mask bit blocks its
+bit once, with the bit holding the opposite value.
+
+The patterns are written over the full width of the macro. Only the
+bits that the design uses are compared, and the read data registers of
+the capture and estimate memories hold only those bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - words
+     - width used of built
+     - backgrounds
+     - ports
+     - cycles
+   * - C0, C1, E0, E1
+     - 512
+     - 60 of 64
+     - 7
+     - A
+     - 7 x 5,120 + 1,536 = 37,376
+   * - D0, D1
+     - 256
+     - 30 of 32
+     - 6
+     - A, B
+     - 2 x (6 x 2,560 + 768) = 32,256
+   * - H0 to H3
+     - 512
+     - 16 of 16
+     - 5
+     - A, B
+     - 2 x (5 x 5,120 + 1,536) = 54,272
+
+In M1 both ports of a two-port are active in one cycle on two different
+rows, and the two never access one word in one cycle. A read issued in
+cycle ``t`` reaches the macro at the edge that ends ``t``, its register
+at the next edge, and is compared in cycle ``t + 2``. So the test is busy
+for the longest sequence plus two cycles: 54,274 cycles, 0.434 ms at
+125 MHz. Busy rises at the edge after a start. ``mbist_done`` rises at
+the 54,275th ``clk`` edge after the first edge that samples
+``mbist_start`` high.
+
+Start, finish and abort
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A test is started by a rising edge of ``mbist_start``, sampled on
+``clk``, or by a write of 1 to ``MBIST_CONTROL[0]``. The pin's sampled
+value is cleared by ``rst_n`` to 1, so a pin held high through a reset
+starts nothing. A start while a test runs is ignored. A start clears
+every result, raises busy and holds the datapath from the next edge.
+When the last compare is done, busy falls, done rises, and the fail
+flag is the OR of the memories' flags. ``mbist_done`` and ``mbist_fail``
+(the fail flag while done is set) hold until the next start or
+``rst_n``.
+
+``rst_n`` aborts a test and clears busy, done and every result. The
+word being written at that moment may be corrupted, as in any reset
+during an access. ``aresetn`` has no effect on a test or its results.
+
+The datapath during a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the test is busy, every unit of the datapath (input, delay line,
+forward filter, history, feedback clusters, slicer, estimator and
+placement) is held in reset as under ``rst_n``. No sample is accepted or
+counted, ``m_axis_tvalid`` is low, fill counts, coefficients, offsets
+and pending move requests are cleared, and a move or an estimation in
+progress is dropped. The register file and the AXI4-Lite slave keep
+working, and the settings (``CONTROL``, step sizes, ``ERASE``,
+``MOVE_MIN``) and counters keep their values. When busy falls the
+datapath starts as after ``rst_n`` with those settings, so the latency
+stays 22 and no output depends on what the test left in a macro. The
+hold is an AND of the synchronized ``rst_n`` with busy, which
+``scan_mode`` overrides.
+
+Results
+~~~~~~~
+
+Memories are numbered 0 to 9: C0, C1, E0, E1, D0, D1, H0, H1, H2, H3.
+The first failure is the first compare that fails over all memories,
+the lowest number first in a cycle. For a read by the other port in M1,
+the port is the reading one. The registers are in the interface
+(Memory self-test).
+
+Not covered
+~~~~~~~~~~~
+
+The test has no pause, so retention and slow leakage are not tested. The
+unused columns (bits 60 to 63 of C and E, 30 and 31 of D) are written
+but never compared. Port B of D and H is never written in operation, but
+the test writes through it. The macros' BIST pins, ``A_DLY`` and
+``B_DLY`` are tied and not tested. Timing of the macros is tested only at
+the clock rate of the test, and the test runs only what the March
+sequence and M6 detect: stuck-at, transition, address decoder, coupling
+between neighbouring cells and words in the March order, write-mask and
+port interaction within a row pair of M1. A read-disturb that needs more
+than one read, and a coupling between ports other than in M1, can pass.
 
 Clocks and resets
 -----------------
