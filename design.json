@@ -22,6 +22,9 @@
     "rtl/dfe_estimator.sv",
     "rtl/dfe_placement.sv",
     "rtl/dfe_axil_slave.sv",
+    "rtl/dfe_mbist_sequencer.sv",
+    "rtl/dfe_mbist_collar.sv",
+    "rtl/dfe_mbist.sv",
     "rtl/dfe_register_file.sv",
     "rtl/dfe_regs.sv",
     "rtl/dfe.sv"

@@ -36,7 +36,11 @@ module dfe #(
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [9:0]  scan_in,
-  output logic [9:0]  scan_out
+  output logic [9:0]  scan_out,
+
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic        mbist_fail
 );
 
   // Chains are stitched after placement
@@ -63,6 +67,28 @@ module dfe #(
     .aclk_datapath_reset (aclk_datapath_reset),
     .aclk_axi_reset      (aclk_axi_reset)
   );
+
+  // The datapath is held in reset while the memory self-test runs, except in scan mode
+  logic mbist_busy;
+  logic datapath_rst_n;
+
+  assign datapath_rst_n = clk_rst_n & (~mbist_busy | scan_mode);
+
+  // Self-test controls, read data registers and results
+  logic [28:0] c_test;
+  logic [28:0] e_test;
+  logic [26:0] d_test;
+  logic [28:0] h_test;
+  logic [59:0] capture_word [2];
+  logic [59:0] estimate_word [2];
+  logic [31:0] delay_a_word [2];
+  logic [31:0] delay_b_word [2];
+  logic [15:0] history_a_word [4];
+  logic [15:0] history_b_word [4];
+  logic        mbist_register_start;
+  logic [31:0] mbist_status;
+  logic [31:0] mbist_failure;
+  logic [31:0] mbist_address [10];
 
   // Settings from the register file
   logic [2:0]  control;
@@ -114,7 +140,7 @@ module dfe #(
 
   dfe_input u_input (
     .clk            (clk),
-    .rst_n          (clk_rst_n),
+    .rst_n          (datapath_rst_n),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
@@ -142,7 +168,7 @@ module dfe #(
 
   dfe_delay u_delay (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (datapath_rst_n),
     .accept             (accept),
     .sample             (sample),
     .shift              (shift),
@@ -156,12 +182,15 @@ module dfe #(
     .pre_refill_valid   (pre_refill_valid),
     .pre_refill_cluster (pre_refill_cluster),
     .pre_refill_entry   (pre_refill_entry),
-    .pre_refill_data    (pre_refill_data)
+    .pre_refill_data    (pre_refill_data),
+    .test               (d_test),
+    .a_check_data       (delay_a_word),
+    .b_check_data       (delay_b_word)
   );
 
   dfe_ffe u_ffe (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (datapath_rst_n),
     .scan_en            (scan_en),
     .control            (control),
     .shift              (shift),
@@ -200,7 +229,7 @@ module dfe #(
     .CLUSTERS (CLUSTERS)
   ) u_history (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (datapath_rst_n),
     .accept            (accept),
     .live              (live),
     .shift             (shift),
@@ -215,14 +244,17 @@ module dfe #(
     .fb_refill_valid   (fb_refill_valid),
     .fb_refill_cluster (fb_refill_cluster),
     .fb_refill_entry   (fb_refill_entry),
-    .fb_refill_data    (fb_refill_data)
+    .fb_refill_data    (fb_refill_data),
+    .test              (h_test),
+    .a_check_data      (history_a_word),
+    .b_check_data      (history_b_word)
   );
 
   dfe_feedback #(
     .CLUSTERS (CLUSTERS)
   ) u_feedback (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (datapath_rst_n),
     .scan_en           (scan_en),
     .control           (control),
     .erase             (erase),
@@ -252,7 +284,7 @@ module dfe #(
     .CLUSTERS (CLUSTERS)
   ) u_slicer (
     .clk            (clk),
-    .rst_n          (clk_rst_n),
+    .rst_n          (datapath_rst_n),
     .mu_ff          (mu_ff),
     .mu_fb          (mu_fb),
     .psum_strobe    (psum_strobe),
@@ -281,7 +313,7 @@ module dfe #(
 
   dfe_estimator u_estimator (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (datapath_rst_n),
     .accept             (accept),
     .sample             (sample),
     .sample_flags       (sample_flags),
@@ -291,7 +323,11 @@ module dfe #(
     .sync_ignored_event (sync_ignored_event),
     .placement_read     (placement_read),
     .placement_address  (placement_address),
-    .placement_data     (placement_data)
+    .placement_data     (placement_data),
+    .capture_test       (c_test),
+    .estimate_test      (e_test),
+    .capture_check_data (capture_word),
+    .estimate_check_data (estimate_word)
   );
 
   logic        request_valid;
@@ -306,7 +342,7 @@ module dfe #(
     .CLUSTERS (CLUSTERS)
   ) u_placement (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (datapath_rst_n),
     .control           (control),
     .move_min          (move_min),
     .accept            (accept),
@@ -383,7 +419,36 @@ module dfe #(
     .readback_tap        (readback_tap),
     .readback_step       (readback_step),
     .readback_valid      (ffe_readback_valid | fb_readback_valid),
-    .readback_data       (ffe_readback_data | fb_readback_data)
+    .readback_data       (ffe_readback_data | fb_readback_data),
+    .mbist_busy          (mbist_busy),
+    .mbist_status        (mbist_status),
+    .mbist_failure       (mbist_failure),
+    .mbist_address       (mbist_address),
+    .mbist_register_start (mbist_register_start)
+  );
+
+  // Memory self-test
+  dfe_mbist u_mbist (
+    .clk            (clk),
+    .rst_n          (clk_rst_n),
+    .mbist_start    (mbist_start),
+    .register_start (mbist_register_start),
+    .busy           (mbist_busy),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .c_test         (c_test),
+    .e_test         (e_test),
+    .d_test         (d_test),
+    .h_test         (h_test),
+    .capture_word   (capture_word),
+    .estimate_word  (estimate_word),
+    .delay_a_word   (delay_a_word),
+    .delay_b_word   (delay_b_word),
+    .history_a_word (history_a_word),
+    .history_b_word (history_b_word),
+    .status_word    (mbist_status),
+    .failure_word   (mbist_failure),
+    .address_word   (mbist_address)
   );
 
 endmodule

@@ -20,7 +20,10 @@ module dfe_delay (
   output logic               pre_refill_valid,
   output logic               pre_refill_cluster,
   output logic [4:0]         pre_refill_entry,
-  output logic [9:0]         pre_refill_data
+  output logic [9:0]         pre_refill_data,
+  input  logic [26:0]        test,
+  output logic [31:0]        a_check_data [2],
+  output logic [31:0]        b_check_data [2]
 );
 
   localparam logic [10:0] CURSOR_DISTANCE = 11'd1008;
@@ -187,6 +190,8 @@ module dfe_delay (
     .read_address     (head_read_address),
     .even_data        (b_read_data[0]),
     .odd_data         (b_read_data[1]),
+    .even_check       (b_check_data[0]),
+    .odd_check        (b_check_data[1]),
     .result_valid     (head_result_valid),
     .result_tag       (head_result_tag),
     .result_sample    (head_result_sample)
@@ -272,6 +277,8 @@ module dfe_delay (
     .read_address     (refill_read_address),
     .even_data        (a_read_data[0]),
     .odd_data         (a_read_data[1]),
+    .even_check       (a_check_data[0]),
+    .odd_check        (a_check_data[1]),
     .result_valid     (pre_refill_valid),
     .result_tag       (refill_result_tag),
     .result_sample    (pre_refill_data)
@@ -302,7 +309,8 @@ module dfe_delay (
     .b_write      (1'b0),
     .b_address    (head_read_address),
     .b_write_data (32'd0),
-    .b_read_data  (b_read_data[0])
+    .b_read_data  (b_read_data[0]),
+    .test         (test)
   );
 
   dfe_sram_2p_256x32 u_d1 (
@@ -316,7 +324,8 @@ module dfe_delay (
     .b_write      (1'b0),
     .b_address    (head_read_address),
     .b_write_data (32'd0),
-    .b_read_data  (b_read_data[1])
+    .b_read_data  (b_read_data[1]),
+    .test         (test)
   );
 
 endmodule

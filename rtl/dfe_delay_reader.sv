@@ -18,6 +18,8 @@ module dfe_delay_reader #(
   output logic [7:0]           read_address,
   input  logic [31:0]          even_data,
   input  logic [31:0]          odd_data,
+  output logic [31:0]          even_check,
+  output logic [31:0]          odd_check,
   output logic                 result_valid,
   output logic [TAG_WIDTH-1:0] result_tag,
   output logic [9:0]           result_sample
@@ -130,6 +132,8 @@ module dfe_delay_reader #(
 
   // Lane select
   assign chosen_word = capture_macro ? odd_word : even_word;
+  assign even_check = even_word;
+  assign odd_check = odd_word;
 
   always_ff @(posedge clk) begin
     result_tag <= capture_tag;

@@ -20,7 +20,12 @@ module dfe_estimator (
   // Estimate read: word address in cycle X, placement_data valid in cycle X+2
   input  logic        placement_read,
   input  logic [9:0]  placement_address,
-  output logic [59:0] placement_data
+  output logic [59:0] placement_data,
+
+  input  logic [28:0] capture_test,
+  input  logic [28:0] estimate_test,
+  output logic [59:0] capture_check_data [2],
+  output logic [59:0] estimate_check_data [2]
 );
 
   localparam int LAGS = 32;
@@ -428,6 +433,7 @@ module dfe_estimator (
   end
 
   assign capture_read_word = capture_data_bank ? capture_read_data[1] : capture_read_data[0];
+  assign capture_check_data = capture_read_data;
 
   dfe_sram_1p_512x64 u_c0 (
     .clk        (clk),
@@ -435,7 +441,8 @@ module dfe_estimator (
     .write      (capture_write),
     .address    (capture_address),
     .write_data ({4'd0, capture_write_data}),
-    .read_data  (capture_dout[0])
+    .read_data  (capture_dout[0]),
+    .test       (capture_test)
   );
 
   dfe_sram_1p_512x64 u_c1 (
@@ -444,7 +451,8 @@ module dfe_estimator (
     .write      (capture_write),
     .address    (capture_address),
     .write_data ({4'd0, capture_write_data}),
-    .read_data  (capture_dout[1])
+    .read_data  (capture_dout[1]),
+    .test       (capture_test)
   );
 
   // Estimate memory ports
@@ -488,6 +496,7 @@ module dfe_estimator (
   end
 
   assign placement_data = estimate_data_bank ? estimate_read_data[1] : estimate_read_data[0];
+  assign estimate_check_data = estimate_read_data;
 
   dfe_sram_1p_512x64 u_e0 (
     .clk        (clk),
@@ -495,7 +504,8 @@ module dfe_estimator (
     .write      (estimate_write_enable[0]),
     .address    (estimate_address),
     .write_data ({4'd0, estimate_write_data}),
-    .read_data  (estimate_dout[0])
+    .read_data  (estimate_dout[0]),
+    .test       (estimate_test)
   );
 
   dfe_sram_1p_512x64 u_e1 (
@@ -504,7 +514,8 @@ module dfe_estimator (
     .write      (estimate_write_enable[1]),
     .address    (estimate_address),
     .write_data ({4'd0, estimate_write_data}),
-    .read_data  (estimate_dout[1])
+    .read_data  (estimate_dout[1]),
+    .test       (estimate_test)
   );
 
 endmodule

@@ -25,7 +25,10 @@ module dfe_history #(
   output logic               fb_refill_valid,
   output logic [3:0]         fb_refill_cluster,
   output logic [6:0]         fb_refill_entry,
-  output logic [15:0]        fb_refill_data
+  output logic [15:0]        fb_refill_data,
+  input  logic [28:0]        test,
+  output logic [15:0]        a_check_data [4],
+  output logic [15:0]        b_check_data [4]
 );
 
   localparam int MACROS = 4;
@@ -258,7 +261,8 @@ module dfe_history #(
     .b_write      (1'b0),
     .b_address    (b_address[0]),
     .b_write_data (16'd0),
-    .b_read_data  (b_read_data[0])
+    .b_read_data  (b_read_data[0]),
+    .test         (test)
   );
 
   dfe_sram_2p_512x16 u_h1 (
@@ -272,7 +276,8 @@ module dfe_history #(
     .b_write      (1'b0),
     .b_address    (b_address[1]),
     .b_write_data (16'd0),
-    .b_read_data  (b_read_data[1])
+    .b_read_data  (b_read_data[1]),
+    .test         (test)
   );
 
   dfe_sram_2p_512x16 u_h2 (
@@ -286,7 +291,8 @@ module dfe_history #(
     .b_write      (1'b0),
     .b_address    (b_address[2]),
     .b_write_data (16'd0),
-    .b_read_data  (b_read_data[2])
+    .b_read_data  (b_read_data[2]),
+    .test         (test)
   );
 
   dfe_sram_2p_512x16 u_h3 (
@@ -300,7 +306,8 @@ module dfe_history #(
     .b_write      (1'b0),
     .b_address    (b_address[3]),
     .b_write_data (16'd0),
-    .b_read_data  (b_read_data[3])
+    .b_read_data  (b_read_data[3]),
+    .test         (test)
   );
 
   always_ff @(posedge clk) begin
@@ -309,6 +316,9 @@ module dfe_history #(
       b_data[m] <= b_read_data[m];
     end
   end
+
+  assign a_check_data = a_data;
+  assign b_check_data = b_data;
 
   // Head return
   always_ff @(posedge clk or negedge rst_n) begin

@@ -44,7 +44,13 @@ module dfe_register_file #(
   output logic [5:0]         readback_tap,
   output logic               readback_step,
   input  logic               readback_valid,
-  input  logic [15:0]        readback_data
+  input  logic [15:0]        readback_data,
+
+  input  logic               mbist_busy,
+  input  logic [31:0]        mbist_status,
+  input  logic [31:0]        mbist_failure,
+  input  logic [31:0]        mbist_address [10],
+  output logic               mbist_register_start
 );
 
   // Word addresses
@@ -63,6 +69,10 @@ module dfe_register_file #(
   localparam logic [9:0] ADDRESS_PRE_OFFSET = 10'h020;
   localparam logic [9:0] ADDRESS_COEF_SELECT = 10'h040;
   localparam logic [9:0] ADDRESS_COEF_DATA = 10'h041;
+  localparam logic [9:0] ADDRESS_MBIST_CONTROL = 10'h080;
+  localparam logic [9:0] ADDRESS_MBIST_STATUS = 10'h081;
+  localparam logic [9:0] ADDRESS_MBIST_FAILURE = 10'h082;
+  localparam logic [9:0] ADDRESS_MBIST_ADDRESS = 10'h090;
 
   localparam logic [7:0] ID_VERSION = 8'h01;
   localparam logic [15:0] ID_BLOCK = 16'hDFE0;
@@ -85,7 +95,8 @@ module dfe_register_file #(
   assign access_start = request & ~acknowledge & ~access_busy & ~handshake_reset;
   assign access_read = access_execute & ~access_write;
   assign coefficient_read = access_read & (access_address == ADDRESS_COEF_DATA);
-  assign access_done = (access_execute & ~coefficient_read) | (coefficient_read & coefficient_unused) | (readback_request & readback_valid);
+  assign access_done = (access_execute & ~coefficient_read) | (coefficient_read & coefficient_unused) |
+                       (readback_request & (readback_valid | mbist_busy));
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
@@ -105,7 +116,7 @@ module dfe_register_file #(
       end
       if (coefficient_read & ~coefficient_unused) begin
         readback_request <= 1'b1;
-      end else if (readback_valid) begin
+      end else if (readback_valid | mbist_busy) begin
         readback_request <= 1'b0;
       end
     end
@@ -189,7 +200,13 @@ module dfe_register_file #(
 
   assign readback_target = coef_target;
   assign readback_tap = coef_tap;
-  assign coefficient_unused = ((coef_target >= 5'(CLUSTERS)) & (coef_target < 5'd16)) | (coef_target > 5'd18);
+  // The lanes are held in reset during a self-test, so a readback then returns zero at once
+  assign coefficient_unused = ((coef_target >= 5'(CLUSTERS)) & (coef_target < 5'd16)) | (coef_target > 5'd18) |
+                              mbist_busy;
+
+  // Self-test start
+  assign mbist_register_start = access_execute & access_write & (access_address == ADDRESS_MBIST_CONTROL) &
+                                access_strobe[0] & access_data[0];
 
   // Move requests
   logic        write_fb_offset;
@@ -336,11 +353,15 @@ module dfe_register_file #(
       ADDRESS_MOVES: read_value = {11'd0, moves_target, moves_count};
       ADDRESS_PENDING: read_value = {14'd0, pending_mask};
       ADDRESS_COEF_SELECT: read_value = {18'd0, coef_tap, 3'd0, coef_target};
+      ADDRESS_MBIST_STATUS: read_value = mbist_status;
+      ADDRESS_MBIST_FAILURE: read_value = mbist_failure;
       default: begin
         if ((access_address[9:4] == ADDRESS_FB_OFFSET[9:4]) & (offset_cluster < 4'(CLUSTERS))) begin
           read_value = {20'd0, fb_live};
         end else if (access_address[9:1] == ADDRESS_PRE_OFFSET[9:1]) begin
           read_value = pre_live;
+        end else if ((access_address[9:4] == ADDRESS_MBIST_ADDRESS[9:4]) & (access_address[3:0] < 4'd10)) begin
+          read_value = mbist_address[access_address[3:0]];
         end
       end
     endcase

@@ -54,7 +54,13 @@ module dfe_regs #(
   output logic [5:0]         readback_tap,
   output logic               readback_step,
   input  logic               readback_valid,
-  input  logic [15:0]        readback_data
+  input  logic [15:0]        readback_data,
+
+  input  logic               mbist_busy,
+  input  logic [31:0]        mbist_status,
+  input  logic [31:0]        mbist_failure,
+  input  logic [31:0]        mbist_address [10],
+  output logic               mbist_register_start
 );
 
   // Handshake between aclk and clk
@@ -133,7 +139,12 @@ module dfe_regs #(
     .readback_tap       (readback_tap),
     .readback_step      (readback_step),
     .readback_valid     (readback_valid),
-    .readback_data      (readback_data)
+    .readback_data      (readback_data),
+    .mbist_busy         (mbist_busy),
+    .mbist_status       (mbist_status),
+    .mbist_failure      (mbist_failure),
+    .mbist_address      (mbist_address),
+    .mbist_register_start (mbist_register_start)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Two-port 512x16 macro of the decision history
+// Two-port 512x16 macro of the decision history, with the self-test's multiplexer ahead of its pins
 module dfe_sram_2p_512x16 (
   input  logic        clk,
   input  logic        a_enable,
@@ -10,20 +10,76 @@ module dfe_sram_2p_512x16 (
   input  logic        b_write,
   input  logic [8:0]  b_address,
   input  logic [15:0] b_write_data,
-  output logic [15:0] b_read_data
+  output logic [15:0] b_read_data,
+  input  logic [28:0] test
 );
 
-  // BIST held off, full bit mask, delay select tied high as the datasheet asks
+  // Self-test controls
+  logic       test_active;
+  logic       test_a_enable;
+  logic       test_a_write;
+  logic [8:0] test_a_address;
+  logic       test_b_enable;
+  logic       test_b_write;
+  logic [8:0] test_b_address;
+  logic [2:0] test_background;
+  logic       test_invert;
+  logic       test_mask_partial;
+  logic       test_mask_invert;
+  logic [15:0] test_data;
+  logic [15:0] test_mask;
+
+  assign {test_active, test_a_enable, test_a_write, test_a_address, test_b_enable, test_b_write,
+          test_b_address, test_background, test_invert, test_mask_partial, test_mask_invert} = test;
+
+  // Background over the full width, and stripe 1 or its inverse as the mask
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      test_data[bit_index] = test_invert;
+      for (int stripe = 1; stripe < 8; stripe++) begin
+        if (test_background == 3'(stripe)) begin
+          test_data[bit_index] = test_invert ^ bit_index[stripe-1];
+        end
+      end
+      test_mask[bit_index] = ~test_mask_partial | (test_mask_invert ^ bit_index[0]);
+    end
+  end
+
+  // Pins
+  logic       a_pin_enable;
+  logic       a_pin_write;
+  logic [8:0] a_pin_address;
+  logic [15:0] a_pin_data;
+  logic [15:0] a_pin_mask;
+  logic       b_pin_enable;
+  logic       b_pin_write;
+  logic [8:0] b_pin_address;
+  logic [15:0] b_pin_data;
+  logic [15:0] b_pin_mask;
+
+  assign a_pin_enable = test_active ? test_a_enable : a_enable;
+  assign a_pin_write = test_active ? test_a_write : a_write;
+  assign a_pin_address = test_active ? test_a_address : a_address;
+  assign a_pin_data = test_active ? test_data : a_write_data;
+  assign a_pin_mask = test_active ? test_mask : '1;
+
+  assign b_pin_enable = test_active ? test_b_enable : b_enable;
+  assign b_pin_write = test_active ? test_b_write : b_write;
+  assign b_pin_address = test_active ? test_b_address : b_address;
+  assign b_pin_data = test_active ? test_data : b_write_data;
+  assign b_pin_mask = test_active ? test_mask : '1;
+
+  // BIST pins held off, delay select tied high as the datasheet asks
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_enable),
-    .A_WEN       (a_write),
-    .A_REN       (~a_write),
-    .A_ADDR      (a_address),
-    .A_DIN       (a_write_data),
+    .A_MEN       (a_pin_enable),
+    .A_WEN       (a_pin_write),
+    .A_REN       (~a_pin_write),
+    .A_ADDR      (a_pin_address),
+    .A_DIN       (a_pin_data),
     .A_DLY       (1'b1),
     .A_DOUT      (a_read_data),
-    .A_BM        ({16{1'b1}}),
+    .A_BM        (a_pin_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
@@ -33,14 +89,14 @@ module dfe_sram_2p_512x16 (
     .A_BIST_DIN  (16'd0),
     .A_BIST_BM   (16'd0),
     .B_CLK       (clk),
-    .B_MEN       (b_enable),
-    .B_WEN       (b_write),
-    .B_REN       (~b_write),
-    .B_ADDR      (b_address),
-    .B_DIN       (b_write_data),
+    .B_MEN       (b_pin_enable),
+    .B_WEN       (b_pin_write),
+    .B_REN       (~b_pin_write),
+    .B_ADDR      (b_pin_address),
+    .B_DIN       (b_pin_data),
     .B_DLY       (1'b1),
     .B_DOUT      (b_read_data),
-    .B_BM        ({16{1'b1}}),
+    .B_BM        (b_pin_mask),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
     .B_BIST_MEN  (1'b0),

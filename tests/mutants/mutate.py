@@ -35,7 +35,7 @@ MUTANTS = {
     "95": {
         "module": "dfe_history",
         "source": "rtl/dfe_history.sv",
-        "line": 366,
+        "line": 376,
         "change": "reset",
         "register": "refill_stage_valid",
         "element": "refill_stage_valid[0]",

@@ -1,0 +1,60 @@
+// Compare of one macro's read data registers, with its sticky fail flag and first failing address
+module dfe_mbist_collar #(
+  parameter int ADDRESS_BITS = 9,
+  parameter int WIDTH = 60
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    clear,
+  input  logic [ADDRESS_BITS+8:0] compare,
+  input  logic [WIDTH-1:0]        a_data,
+  input  logic [WIDTH-1:0]        b_data,
+  output logic                    fail_now,
+  output logic                    fail,
+  output logic                    first_port,
+  output logic [ADDRESS_BITS-1:0] first_address
+);
+
+  logic                    valid;
+  logic                    port;
+  logic [ADDRESS_BITS-1:0] address;
+  logic [2:0]              background;
+  logic                    invert;
+  logic [2:0]              element;
+  logic [WIDTH-1:0]        expected;
+  logic [WIDTH-1:0]        data;
+
+  assign {valid, port, address, background, invert, element} = compare;
+
+  // Background expanded over the used bits
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      expected[bit_index] = invert;
+      for (int stripe = 1; stripe < 8; stripe++) begin
+        if (background == 3'(stripe)) begin
+          expected[bit_index] = invert ^ bit_index[stripe-1];
+        end
+      end
+    end
+  end
+
+  assign data = port ? b_data : a_data;
+  assign fail_now = valid & (data != expected);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+      first_port <= 1'b0;
+      first_address <= '0;
+    end else if (clear) begin
+      fail <= 1'b0;
+      first_port <= 1'b0;
+      first_address <= '0;
+    end else if (fail_now & ~fail) begin
+      fail <= 1'b1;
+      first_port <= port;
+      first_address <= address;
+    end
+  end
+
+endmodule
