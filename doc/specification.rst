@@ -312,8 +312,10 @@ Scan stops at the macros' pins, so the ten macros are tested by a memory
 self-test, ``u_mbist``, on ``clk`` in functional mode. A central sequencer
 runs one March sequence per macro type, and the macros of a type are
 tested in parallel. Each macro is driven through its functional pins by a
-multiplexer in its wrapper ahead of the address, data, mask and enable
-pins; the BIST pins stay tied off. The wrapper expands the background
+multiplexer in its wrapper ahead of the address, data and enable pins;
+the BIST pins stay tied off. The mask pins and port B's data pins come
+from the test alone, because the mask is all ones outside M6 and port B
+writes only in the test. The wrapper expands the background
 into the write data, so only the background number and its polarity run
 to the macro. A collar at each macro takes the word from the read data
 registers that the datapath already has, compares it with the expected
@@ -402,10 +404,11 @@ the capture and estimate memories hold only those bits.
 In M1 both ports of a two-port are active in one cycle on two different
 rows, and the two never access one word in one cycle. A read issued in
 cycle ``t`` reaches the macro at the edge that ends ``t``, its register
-at the next edge, and is compared in cycle ``t + 2``. So the test is busy
-for the longest sequence plus two cycles: 54,274 cycles, 0.434 ms at
+at the next edge, and is compared in cycle ``t + 2``. Busy falls one
+cycle after the last compare, when the flags and the first failure are
+complete, so the test is busy for the longest sequence plus three cycles: 54,275 cycles, 0.434 ms at
 125 MHz. Busy rises at the edge after a start. ``mbist_done`` rises at
-the 54,275th ``clk`` edge after the first edge that samples
+the 54,276th ``clk`` edge after the first edge that samples
 ``mbist_start`` high.
 
 Start, finish and abort
@@ -439,7 +442,8 @@ working, and the settings (``CONTROL``, step sizes, ``ERASE``,
 datapath starts as after ``rst_n`` with those settings, so the latency
 stays 22 and no output depends on what the test left in a macro. The
 hold is an AND of the synchronized ``rst_n`` with busy, which
-``scan_mode`` overrides.
+``scan_mode`` overrides. It cannot glitch, because busy only changes while
+the synchronized ``rst_n`` is high, and is cleared only after it falls.
 
 Results
 ~~~~~~~
@@ -950,7 +954,8 @@ Targets
    * - clock insertion, skew
      - at most 3.0 ns, at most 0.6 ns, both trees
    * - outline
-     - rectangle 1.6:1, long side along the data flow, 62% utilization
+     - rectangle 1.6:1, long side along the data flow, 62.5% utilization
+       (62% up to Release 1.2)
    * - routing
      - signals on Metal1 to Metal5; grid on Metal5 and TopMetal1;
        TopMetal2 belongs to the chip

@@ -308,7 +308,6 @@ module dfe_delay (
     .b_enable     (b_enable[0]),
     .b_write      (1'b0),
     .b_address    (head_read_address),
-    .b_write_data (32'd0),
     .b_read_data  (b_read_data[0]),
     .test         (test)
   );
@@ -323,7 +322,6 @@ module dfe_delay (
     .b_enable     (b_enable[1]),
     .b_write      (1'b0),
     .b_address    (head_read_address),
-    .b_write_data (32'd0),
     .b_read_data  (b_read_data[1]),
     .test         (test)
   );

@@ -260,7 +260,6 @@ module dfe_history #(
     .b_enable     (b_enable[0]),
     .b_write      (1'b0),
     .b_address    (b_address[0]),
-    .b_write_data (16'd0),
     .b_read_data  (b_read_data[0]),
     .test         (test)
   );
@@ -275,7 +274,6 @@ module dfe_history #(
     .b_enable     (b_enable[1]),
     .b_write      (1'b0),
     .b_address    (b_address[1]),
-    .b_write_data (16'd0),
     .b_read_data  (b_read_data[1]),
     .test         (test)
   );
@@ -290,7 +288,6 @@ module dfe_history #(
     .b_enable     (b_enable[2]),
     .b_write      (1'b0),
     .b_address    (b_address[2]),
-    .b_write_data (16'd0),
     .b_read_data  (b_read_data[2]),
     .test         (test)
   );
@@ -305,7 +302,6 @@ module dfe_history #(
     .b_enable     (b_enable[3]),
     .b_write      (1'b0),
     .b_address    (b_address[3]),
-    .b_write_data (16'd0),
     .b_read_data  (b_read_data[3]),
     .test         (test)
   );

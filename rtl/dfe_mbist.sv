@@ -57,6 +57,9 @@ module dfe_mbist (
   logic [17:0] wide_compare;
   logic [16:0] delay_compare;
   logic [17:0] history_compare;
+  logic [5:0]  wide_compared;
+  logic [5:0]  delay_compared;
+  logic [5:0]  history_compared;
 
   dfe_mbist_sequencer #(
     .ADDRESS_BITS (9),
@@ -70,7 +73,8 @@ module dfe_mbist (
     .finished (finished[0]),
     .draining (draining[0]),
     .test     (wide_test),
-    .compare  (wide_compare)
+    .compare  (wide_compare),
+    .compared (wide_compared)
   );
 
   dfe_mbist_sequencer #(
@@ -85,7 +89,8 @@ module dfe_mbist (
     .finished (finished[1]),
     .draining (draining[1]),
     .test     (d_test),
-    .compare  (delay_compare)
+    .compare  (delay_compare),
+    .compared (delay_compared)
   );
 
   dfe_mbist_sequencer #(
@@ -100,15 +105,16 @@ module dfe_mbist (
     .finished (finished[2]),
     .draining (draining[2]),
     .test     (h_test),
-    .compare  (history_compare)
+    .compare  (history_compare),
+    .compared (history_compared)
   );
 
   assign c_test = wide_test;
   assign e_test = wide_test;
 
   // Collars, numbered C0, C1, E0, E1, D0, D1, H0 to H3
-  logic [MEMORIES-1:0] fail_now;
   logic [MEMORIES-1:0] fail;
+  logic [MEMORIES-1:0] first_seen;
   logic [MEMORIES-1:0] first_port;
   logic [8:0]          first_address [MEMORIES];
   logic [7:0]          delay_first_address [2];
@@ -124,8 +130,8 @@ module dfe_mbist (
       .compare       (wide_compare),
       .a_data        (capture_word[bank]),
       .b_data        (capture_word[bank]),
-      .fail_now      (fail_now[bank]),
       .fail          (fail[bank]),
+      .first_seen    (first_seen[bank]),
       .first_port    (first_port[bank]),
       .first_address (first_address[bank])
     );
@@ -140,8 +146,8 @@ module dfe_mbist (
       .compare       (wide_compare),
       .a_data        (estimate_word[bank]),
       .b_data        (estimate_word[bank]),
-      .fail_now      (fail_now[2+bank]),
       .fail          (fail[2+bank]),
+      .first_seen    (first_seen[2+bank]),
       .first_port    (first_port[2+bank]),
       .first_address (first_address[2+bank])
     );
@@ -156,8 +162,8 @@ module dfe_mbist (
       .compare       (delay_compare),
       .a_data        (delay_a_word[bank][29:0]),
       .b_data        (delay_b_word[bank][29:0]),
-      .fail_now      (fail_now[4+bank]),
       .fail          (fail[4+bank]),
+      .first_seen    (first_seen[4+bank]),
       .first_port    (first_port[4+bank]),
       .first_address (delay_first_address[bank])
     );
@@ -176,14 +182,14 @@ module dfe_mbist (
       .compare       (history_compare),
       .a_data        (history_a_word[bank]),
       .b_data        (history_b_word[bank]),
-      .fail_now      (fail_now[6+bank]),
       .fail          (fail[6+bank]),
+      .first_seen    (first_seen[6+bank]),
       .first_port    (first_port[6+bank]),
       .first_address (first_address[6+bank])
     );
   end
 
-  // Busy until every sequencer has finished and its last read is compared
+  // Busy until every sequencer has finished and its last compare has reached the flags
   logic finishing;
 
   assign finishing = busy & (&finished) & ~(|draining);
@@ -200,13 +206,14 @@ module dfe_mbist (
     end else if (finishing) begin
       busy <= 1'b0;
       mbist_done <= 1'b1;
-      mbist_fail <= |(fail | fail_now);
+      mbist_fail <= |fail;
     end
   end
 
   // First failure over all memories, the lowest number first
-  logic [17:0] memory_compare;
+  // A collar shows its first failure one cycle after the compare, with its port and address.
   logic [3:0]  failing_memory;
+  logic [5:0]  failing_compared;
   logic        record_valid;
   logic [3:0]  record_memory;
   logic        record_port;
@@ -217,16 +224,16 @@ module dfe_mbist (
   always_comb begin
     failing_memory = '0;
     for (int memory = MEMORIES - 1; memory >= 0; memory--) begin
-      if (fail_now[memory]) begin
+      if (first_seen[memory]) begin
         failing_memory = 4'(memory);
       end
     end
     if (failing_memory >= 4'd6) begin
-      memory_compare = history_compare;
+      failing_compared = history_compared;
     end else if (failing_memory >= 4'd4) begin
-      memory_compare = {delay_compare[16:15], 1'b0, delay_compare[14:0]};
+      failing_compared = delay_compared;
     end else begin
-      memory_compare = wide_compare;
+      failing_compared = wide_compared;
     end
   end
 
@@ -245,13 +252,13 @@ module dfe_mbist (
       record_address <= '0;
       record_element <= '0;
       record_background <= '0;
-    end else if ((|fail_now) & ~record_valid) begin
+    end else if ((|first_seen) & ~record_valid) begin
       record_valid <= 1'b1;
       record_memory <= failing_memory;
-      record_port <= memory_compare[16];
-      record_address <= memory_compare[15:7];
-      record_background <= memory_compare[6:4];
-      record_element <= memory_compare[2:0];
+      record_port <= first_port[failing_memory];
+      record_address <= first_address[failing_memory];
+      record_background <= failing_compared[5:3];
+      record_element <= failing_compared[2:0];
     end
   end
 

@@ -9,8 +9,8 @@ module dfe_mbist_collar #(
   input  logic [ADDRESS_BITS+8:0] compare,
   input  logic [WIDTH-1:0]        a_data,
   input  logic [WIDTH-1:0]        b_data,
-  output logic                    fail_now,
   output logic                    fail,
+  output logic                    first_seen,
   output logic                    first_port,
   output logic [ADDRESS_BITS-1:0] first_address
 );
@@ -23,6 +23,7 @@ module dfe_mbist_collar #(
   logic [2:0]              element;
   logic [WIDTH-1:0]        expected;
   logic [WIDTH-1:0]        data;
+  logic                    fail_now;
 
   assign {valid, port, address, background, invert, element} = compare;
 
@@ -44,16 +45,21 @@ module dfe_mbist_collar #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
+      first_seen <= 1'b0;
       first_port <= 1'b0;
       first_address <= '0;
     end else if (clear) begin
       fail <= 1'b0;
+      first_seen <= 1'b0;
       first_port <= 1'b0;
       first_address <= '0;
-    end else if (fail_now & ~fail) begin
-      fail <= 1'b1;
-      first_port <= port;
-      first_address <= address;
+    end else begin
+      first_seen <= fail_now & ~fail;
+      if (fail_now & ~fail) begin
+        fail <= 1'b1;
+        first_port <= port;
+        first_address <= address;
+      end
     end
   end
 

@@ -15,7 +15,8 @@ module dfe_mbist_sequencer #(
   output logic                      finished,
   output logic                      draining,
   output logic [2*ADDRESS_BITS+10:0] test,
-  output logic [ADDRESS_BITS+8:0]   compare
+  output logic [ADDRESS_BITS+8:0]   compare,
+  output logic [5:0]                compared
 );
 
   localparam logic [ADDRESS_BITS-1:0] TOP = '1;
@@ -176,17 +177,20 @@ module dfe_mbist_sequencer #(
   assign issue_background = (element == 3'd6) ? 3'd1 : background;
   assign issue_invert = other_read ? 1'b1 : read_invert;
 
+  // The background and element of a compare stay one cycle longer, for the first failure's record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage[0] <= '0;
       stage[1] <= '0;
+      compared <= '0;
     end else begin
       stage[0] <= {issue_valid, issue_port, issue_address, issue_background, issue_invert, element};
       stage[1] <= stage[0];
+      compared <= {stage[1][6:4], stage[1][2:0]};
     end
   end
 
   assign compare = stage[1];
-  assign draining = stage[0][ADDRESS_BITS+8];
+  assign draining = stage[0][ADDRESS_BITS+8] | stage[1][ADDRESS_BITS+8];
 
 endmodule

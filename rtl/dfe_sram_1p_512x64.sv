@@ -41,6 +41,7 @@ module dfe_sram_1p_512x64 (
   end
 
   // Pins
+  // Outside the test the mask is all ones, and port B never writes, so neither needs the multiplexer.
   logic       a_pin_enable;
   logic       a_pin_write;
   logic [8:0] a_pin_address;
@@ -51,7 +52,7 @@ module dfe_sram_1p_512x64 (
   assign a_pin_write = test_active ? test_a_write : write;
   assign a_pin_address = test_active ? test_a_address : address;
   assign a_pin_data = test_active ? test_data : write_data;
-  assign a_pin_mask = test_active ? test_mask : '1;
+  assign a_pin_mask = test_mask;
 
   // BIST pins held off, delay select tied high as the datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

@@ -9,7 +9,6 @@ module dfe_sram_2p_512x16 (
   input  logic        b_enable,
   input  logic        b_write,
   input  logic [8:0]  b_address,
-  input  logic [15:0] b_write_data,
   output logic [15:0] b_read_data,
   input  logic [28:0] test
 );
@@ -46,6 +45,7 @@ module dfe_sram_2p_512x16 (
   end
 
   // Pins
+  // Outside the test the mask is all ones, and port B writes only in the test, so neither needs the multiplexer.
   logic       a_pin_enable;
   logic       a_pin_write;
   logic [8:0] a_pin_address;
@@ -61,13 +61,13 @@ module dfe_sram_2p_512x16 (
   assign a_pin_write = test_active ? test_a_write : a_write;
   assign a_pin_address = test_active ? test_a_address : a_address;
   assign a_pin_data = test_active ? test_data : a_write_data;
-  assign a_pin_mask = test_active ? test_mask : '1;
+  assign a_pin_mask = test_mask;
 
   assign b_pin_enable = test_active ? test_b_enable : b_enable;
   assign b_pin_write = test_active ? test_b_write : b_write;
   assign b_pin_address = test_active ? test_b_address : b_address;
-  assign b_pin_data = test_active ? test_data : b_write_data;
-  assign b_pin_mask = test_active ? test_mask : '1;
+  assign b_pin_data = test_data;
+  assign b_pin_mask = test_mask;
 
   // BIST pins held off, delay select tied high as the datasheet asks
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
