@@ -63,6 +63,13 @@ set_input_delay {*}$aclk_outside -min 0.0 $axil_inputs
 set_output_delay {*}$aclk_outside -max 8.0 $axil_outputs
 set_output_delay {*}$aclk_outside -min 0.0 $axil_outputs
 
+# Memory self-test, south and east
+# The production tester or the chip's test controller drives the start and samples the results on clk.
+set_input_delay {*}$clk_outside -max 4.0 [get_ports mbist_start]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports mbist_start]
+set_output_delay {*}$clk_outside -max 4.0 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+
 # Scan inputs
 # They reach only the scan multiplexers, which scan_en holds off in this mode. Half a period keeps the ports timed.
 set_input_delay {*}$clk_outside -max 4.0 [get_ports scan_in*]

@@ -48,8 +48,8 @@ set aclk_outside [at_mean_arrival aclk]
 # scan_en switches between shift and capture in every pattern and reaches every scan flip-flop and the test enable
 # of every clock gate, on both trees. It is timed from clk like the scan inputs, so its paths to aclk flip-flops
 # are crossings.
-set clk_inputs [get_ports {scan_in* scan_en s_axis_tvalid s_axis_tdata* s_axis_tuser*}]
-set clk_outputs [get_ports {scan_out* m_axis_tvalid m_axis_tdata* m_axis_tuser*}]
+set clk_inputs [get_ports {scan_in* scan_en s_axis_tvalid s_axis_tdata* s_axis_tuser* mbist_start}]
+set clk_outputs [get_ports {scan_out* m_axis_tvalid m_axis_tdata* m_axis_tuser* mbist_done mbist_fail}]
 set_input_delay {*}$clk_outside -max 10.0 $clk_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
 set_output_delay {*}$clk_outside -max 10.0 $clk_outputs

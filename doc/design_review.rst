@@ -141,3 +141,74 @@ named by their plusargs (``tb/dfe_tb.sv``).
        target first, the automatic move then dropped; ``PENDING`` shows the
        rest.
      - ``+case=move``
+
+Memory self-test
+----------------
+
+Release 1.3 changes the frozen RTL. Scan reaches none of the ten macros
+and their BIST pins were tied off, so neither the chip's production test
+nor an in-field check could find a bad bit cell, a broken decoder, an
+open on a macro's input pin or a stuck read path. The plan of the memory
+self-test was reviewed in the same way, and the findings R11 to R15 are
+kept below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - At 62% the outline rule with 0.042 mm2 more cells gives a die of
+       4.812 mm2, over the locked 4.8 mm2.
+     - high
+     - A budget of about 0.03 mm2 with scan flip-flops, repair buffers
+       and wrapper multiplexers; a two-port keeps one set of flags and
+       first-failure registers for its two ports. Synthesis gave 0.047
+       mm2 (scan twins counted), over the budget, so the outline is drawn
+       at 62.5% utilization, within 62.0 to 63.0%, and the die stays
+       under 4.8 mm2.
+     - the first synthesis and placement of the self-test, run 17
+       (cells, area, die and utilization)
+   * - R12
+     - With the test on the BIST pins, ``rst_n`` falling mid-cycle drops
+       ``A_BIST_EN`` and ``A_BIST_MEN`` together one cycle after a write;
+       the datasheet forbids any access in the cycle before and after
+       ``A_BIST_EN`` changes, and the pin has no timing arc.
+     - medium
+     - The BIST pins stay tied off, so ``*_BIST_EN`` never switches; a
+       reset in mid-test is a reset during an access, as in operation, and
+       the fill counts hide the word that it may corrupt.
+     - the bench's self-test reset sweep (``rst_n`` in each cycle of one
+       March element) on the RTL and the routed netlist
+   * - R13
+     - Testing the two ports in turn misses a defect that bridges port
+       A's and port B's word lines in one row, which the history and delay
+       line meet when both ports work in one cycle.
+     - medium
+     - In M1 of every background the other port reads word ``i - 1`` in
+       the cycle of the write to word ``i``; the ports never share a word
+       and no cycle is added.
+     - the planted fault that corrupts port B's read only while port A is
+       active on another row (``make mbist-faults``)
+   * - R14
+     - With ``A_BIST_EN`` high the macro ignores its functional pins, so an
+       open on one of about 700 functional input pins passes both scan and
+       a test on the BIST pins.
+     - medium
+     - The test drives each macro through its functional pins, through a
+       multiplexer in its wrapper; ``DOUT``, the binding path, is
+       untouched.
+     - planted opens on a functional address bit and a data bit
+       (``make mbist-faults``); the SRAM input paths' slack in run 17
+   * - R15
+     - ``mbist_start`` was placed on the west edge beside the scan
+       controls, which are on the south edge.
+     - low
+     - ``mbist_start`` on the south edge beside ``scan_en`` and
+       ``scan_mode``; ``mbist_done`` and ``mbist_fail`` on the east edge
+       beside ``scan_out``.
+     - the floorplan check's pin sides (``make check-floorplan``)

@@ -33,8 +33,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the scan netlist with 4% more cell area for the repair buffers of placement.
-set target_utilization 0.62
+# The core holds the scan netlist with 4% more cell area for the repair buffers of placement. The memory self-test
+# added about 0.045 mm2 of cells, so 62% would take the die over its 4.8 mm2; 62.5% keeps it within.
+set target_utilization 0.625
 set repair_allowance 1.04
 set aspect_ratio 1.6
 set site_width 0.48
@@ -300,6 +301,9 @@ foreach name [ports_matching {scan_out*}] {
   regexp {(\d+)} $name -> index
   place_edge_pins [list $name] east [expr {$core_margin_y + ($index + 0.5) * $band}] 0
 }
+# The self-test's results just above the last scan output
+set last_scan_out [expr {$core_margin_y + ($chain_count - 0.5) * $band}]
+place_edge_pins [ports_matching {mbist_done mbist_fail}] east [expr {$last_scan_out + 2 * $pin_step}] $pin_step
 
 # north: AXI4-Lite at x 1,900 to 2,200 of the plan's core, clocks and resets east of it
 set axil_names [ports_matching {s_axil_*}]
@@ -320,6 +324,7 @@ place_edge_pins $clock_names north [expr {$axil_left + [llength $axil_names] * $
 set south_names [ports_matching {scan_en scan_mode}]
 set south_start [expr {$core_margin_x + ($h_x + 2 * $h_width + $halo + $halo + $core_width) / 2}]
 place_edge_pins $south_names south $south_start 4.8
+place_edge_pins [ports_matching {mbist_start}] south [expr {$south_start + 2 * 4.8}] 0
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {

@@ -6,6 +6,98 @@ source [file join $flow_dir fanout_trees.tcl]
 
 read_timing_setup
 
+# Self-test collars at their read data registers
+# Each collar compares one macro's read data registers, and the placer drew its flip-flops towards the
+# register file. Its flip-flops and the logic that only it uses move to the registers it reads, and the
+# legalizer spreads them from there.
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+  return [regexp {^sg13g2_(s?df|s?dl|s?lgcp)} [[$inst getMaster] getName]]
+}
+
+proc fanin_cone {seeds} {
+  set cone [dict create]
+  set sources [dict create]
+  set queue $seeds
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set flop [is_register $inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ($flop && [[$iterm getMTerm] getName] ne "D")} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set name [$source getName]
+        if {[$source isBlock] || [dict exists $cone $name]} {
+          continue
+        }
+        if {[is_register $source]} {
+          dict set sources $name $source
+        } else {
+          dict set cone $name $source
+          lappend queue $source
+        }
+      }
+    }
+  }
+  return [list $cone $sources]
+}
+
+set collars [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_mbist\.(g_\w+\\?\[\d+\\?\]\.u_\w+)\.} [$inst getName] -> collar] && [is_register $inst]} {
+    dict lappend collars $collar $inst
+  }
+}
+if {[dict size $collars] != 10} {
+  error "place_detail: [dict size $collars] self-test collars, 10 expected"
+}
+set dbu [$block getDbUnitsPerMicron]
+set users [dict create]
+dict for {collar flops} $collars {
+  lassign [fanin_cone $flops] cone sources
+  dict set cones $collar $cone
+  dict set registers $collar [dict filter $sources script {name source} {expr {![string match u_mbist.* $name]}}]
+  foreach name [concat [dict keys $cone] [dict keys $sources]] {
+    dict incr users $name
+  }
+}
+dict for {collar flops} $collars {
+  set read_registers [dict values [dict filter [dict get $registers $collar] script {name source} {
+    expr {[dict get $users $name] == 1}
+  }]]
+  if {[llength $read_registers] == 0} {
+    error "place_detail: collar $collar reads no register outside the self-test"
+  }
+  set x 0
+  set y 0
+  foreach register $read_registers {
+    lassign [inst_centre $register] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  set x [expr {$x / [llength $read_registers]}]
+  set y [expr {$y / [llength $read_registers]}]
+  set moved $flops
+  dict for {name inst} [dict get $cones $collar] {
+    if {[dict get $users $name] == 1} {
+      lappend moved $inst
+    }
+  }
+  foreach inst $moved {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  puts [format "collar %s: %d cells to (%.1f, %.1f), the centre of %d read data registers" $collar [llength $moved] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $read_registers]]
+}
+
 # Constants and asynchronous resets
 # Synthesis ties the reset pin of every flop that has no reset to one tie cell, and drives each
 # reset from one buffer, so placement and its repair saw nets of thousands of loads that they

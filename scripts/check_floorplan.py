@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-TARGET_UTILIZATION = 62.0
+TARGET_UTILIZATION = 62.5
 # Repair after the outline is fixed adds cells, and the outline rounds to whole rows
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_RATIO = 1.6
@@ -63,12 +63,28 @@ PORT_SIDES = [
     ("aresetn", "north"),
     ("scan_en", "south"),
     ("scan_mode", "south"),
+    ("mbist_start", "south"),
+    ("mbist_done", "east"),
+    ("mbist_fail", "east"),
 ]
+
+# Self-test collars and the read data registers that each compares: memory, collar prefix, register pattern.
+# Every flip-flop of a collar must lie within COLLAR_MARGIN of the box of its registers.
+COLLARS = [
+    ("C0", "u_mbist.g_wide[0].u_capture.", r"u_estimator\.capture_read_data\[0\]\["),
+    ("C1", "u_mbist.g_wide[1].u_capture.", r"u_estimator\.capture_read_data\[1\]\["),
+    ("E0", "u_mbist.g_wide[0].u_estimate.", r"u_estimator\.estimate_read_data\[0\]\["),
+    ("E1", "u_mbist.g_wide[1].u_estimate.", r"u_estimator\.estimate_read_data\[1\]\["),
+    ("D0", "u_mbist.g_wide[0].u_delay.", r"u_delay\.u_(head|refill)_reader\.even_word\["),
+    ("D1", "u_mbist.g_wide[1].u_delay.", r"u_delay\.u_(head|refill)_reader\.odd_word\["),
+] + [(f"H{bank}", f"u_mbist.g_history[{bank}].u_collar.", rf"u_history\.[ab]_data\[{bank}\]\[")
+     for bank in range(4)]
+COLLAR_MARGIN = 60.0
 
 # Settings that the layout scripts must carry: file, pattern, expected value
 FLOW_SETTINGS = [
     ("common.tcl", r"^\s*set_routing_layers\s+-signal\s+(\S+)\s*$", "Metal1-Metal5"),
-    ("floorplan.tcl", r"^\s*set\s+target_utilization\s+(\S+)\s*$", "0.62"),
+    ("floorplan.tcl", r"^\s*set\s+target_utilization\s+(\S+)\s*$", "0.625"),
     ("floorplan.tcl", r"^\s*set\s+aspect_ratio\s+(\S+)\s*$", "1.6"),
     ("floorplan.tcl", r"^\s*set\s+halo\s+(\S+)\s*$", "40.0"),
     ("scan_stitch.tcl", r"^\s*set\s+chain_count\s+(\S+)\s*$", "10"),
@@ -424,7 +440,7 @@ def check_design(design, macros, report):
     macro_area = sum(macros[c["master"]]["width"] * macros[c["master"]]["height"] for c in blocks.values())
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+                 f"{utilization:.1f}% (target {TARGET_UTILIZATION:.1f} +- {UTILIZATION_TOLERANCE:.0f})")
 
     # Macros by plan
     labels = {}
@@ -512,6 +528,26 @@ def check_design(design, macros, report):
 
     check_grid(design, core, list(block_boxes.values()), report)
     check_chains(design, macros, report)
+    check_collars(design, units, report)
+
+
+def check_collars(design, units, report):
+    components = design["components"]
+    for label, prefix, pattern in COLLARS:
+        flops = [(c["x"] / units, c["y"] / units) for n, c in components.items()
+                 if n.startswith(prefix) and c["master"].startswith("sg13g2_sdf")]
+        registers = [(c["x"] / units, c["y"] / units) for n, c in components.items() if re.match(pattern, n)]
+        if not flops or not registers:
+            report.check(f"self-test collar {label}", False, f"{len(flops)} flip-flops, {len(registers)} read registers")
+            continue
+        low_x = min(x for x, _ in registers) - COLLAR_MARGIN
+        high_x = max(x for x, _ in registers) + COLLAR_MARGIN
+        low_y = min(y for _, y in registers) - COLLAR_MARGIN
+        high_y = max(y for _, y in registers) + COLLAR_MARGIN
+        outside = [(x, y) for x, y in flops if not (low_x <= x <= high_x and low_y <= y <= high_y)]
+        report.check(f"self-test collar {label}", not outside,
+                     f"{len(flops)} flip-flops, {len(outside)} beyond {COLLAR_MARGIN:.0f} um of its {len(registers)} read "
+                     f"registers" + (f", first at ({outside[0][0]:.1f}, {outside[0][1]:.1f})" if outside else ""))
 
 
 def check_grid(design, core, block_boxes, report):

@@ -49,6 +49,13 @@ command = "python3 scripts/check_floorplan.py build/dfe/6_detail_place.def"
 says = "FAIL pins"
 
 [[fault]]
+name = "collar_off_its_registers"
+needs = ["build/dfe/6_detail_place.def"]
+build = "python3 tests/faults/collar_moved.py build/dfe/6_detail_place.def"
+command = "python3 scripts/check_floorplan.py build/dfe/6_detail_place.def"
+says = "FAIL self-test collar H2"
+
+[[fault]]
 name = "negative_flow_slack"
 needs = ["build/dfe/9_detail_route.odb.log"]
 build = "python3 tests/faults/negative_slack.py build/dfe/9_detail_route.odb.log"
