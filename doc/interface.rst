@@ -441,7 +441,7 @@ Memory self-test
 The production test starts the self-test with a rising edge of
 ``mbist_start`` (sampled on ``clk``), after ``rst_n`` and with
 ``scan_mode`` and ``scan_en`` low, waits for ``mbist_done`` and reads
-``mbist_fail``. ``mbist_done`` rises 54,276 ``clk`` edges after the
+``mbist_fail``. ``mbist_done`` rises 55,300 ``clk`` edges after the
 first edge that samples ``mbist_start`` high. After a scan test,
 ``rst_n`` must be pulsed before the self-test. In the field, software
 writes 1 to ``MBIST_CONTROL[0]``, polls ``MBIST_STATUS`` until done is

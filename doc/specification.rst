@@ -357,8 +357,8 @@ then one masked-write element. A two-port tests port A and then port B.
      - read ``D``
    * - M6
      - up
-     - write ones under mask ``S1``, write zeros under mask ``~S1``,
-       read ``S1``; after the last background only
+     - write ones under mask ``S1``, read ``S1``, write zeros under mask
+       ``~S1``, read ``S1``; after the last background only
 
 Every operation takes one cycle, and the read and the write of one word
 follow each other. Background 0 is solid (all zeros). Background ``k``
@@ -367,7 +367,9 @@ equals bit ``k - 1`` of ``j``. ``B - 1`` is log2 of the used width,
 rounded up. The stripes run first, 1 to ``B - 1``, and the solid
 background last, so M6 starts from an all-zero array. A mask bit of 1
 lets its data bit be written. M6 checks that every mask bit blocks its
-bit once, with the bit holding the opposite value.
+bit once, with the bit holding the opposite value, and reads the word
+after each write so that neither write hides the other's error. A
+failure in M6 is reported with background 1, the stripe that it reads.
 
 The patterns are written over the full width of the macro. Only the
 bits that the design uses are compared, and the read data registers of
@@ -387,29 +389,29 @@ the capture and estimate memories hold only those bits.
      - 60 of 64
      - 7
      - A
-     - 7 x 5,120 + 1,536 = 37,376
+     - 7 x 5,120 + 2,048 = 37,888
    * - D0, D1
      - 256
      - 30 of 32
      - 6
      - A, B
-     - 2 x (6 x 2,560 + 768) = 32,256
+     - 2 x (6 x 2,560 + 1,024) = 32,768
    * - H0 to H3
      - 512
      - 16 of 16
      - 5
      - A, B
-     - 2 x (5 x 5,120 + 1,536) = 54,272
+     - 2 x (5 x 5,120 + 2,048) = 55,296
 
-In M1 both ports of a two-port are active in one cycle on two different
-rows, and the two never access one word in one cycle. A read issued in
-cycle ``t`` reaches the macro at the edge that ends ``t``, its register
-at the next edge, and is compared in cycle ``t + 2``. Busy falls one
-cycle after the last compare, when the flags and the first failure are
-complete, so the test is busy for the longest sequence plus three cycles: 54,275 cycles, 0.434 ms at
-125 MHz. Busy rises at the edge after a start. ``mbist_done`` rises at
-the 54,276th ``clk`` edge after the first edge that samples
-``mbist_start`` high.
+In M1 both ports of a two-port are active in one cycle, on two
+neighbouring words, and the two never access one word in one cycle. A
+read issued in cycle ``t`` reaches the macro at the edge that ends
+``t``, its register at the next edge, and is compared in cycle ``t +
+2``. Busy falls one cycle after the last compare, when the flags and the
+first failure are complete, so the test is busy for the longest sequence
+plus three cycles: 55,299 cycles, 0.442 ms at 125 MHz. Busy rises at the
+edge after a start. ``mbist_done`` rises at the 55,300th ``clk`` edge
+after the first edge that samples ``mbist_start`` high.
 
 Start, finish and abort
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,7 +467,11 @@ the test writes through it. The macros' BIST pins, ``A_DLY`` and
 the clock rate of the test, and the test runs only what the March
 sequence and M6 detect: stuck-at, transition, address decoder, coupling
 between neighbouring cells and words in the March order, write-mask and
-port interaction within a row pair of M1. A read-disturb that needs more
+port interaction between neighbouring words in M1. Whether word
+``i - 1`` lies in another row than word ``i`` follows the macro's column
+decoding, which the test does not use, so a bridge between the two
+ports' word lines of one row is found only where the two words lie in
+different rows. A read-disturb that needs more
 than one read, and a coupling between ports other than in M1, can pass.
 
 Clocks and resets

@@ -45,7 +45,7 @@ module dfe_mbist_sequencer #(
   always_comb begin
     case (element)
       3'd0, 3'd5: last_step = 2'd0;
-      3'd6: last_step = 2'd2;
+      3'd6: last_step = 2'd3;
       default: last_step = 2'd1;
     endcase
   end
@@ -135,7 +135,7 @@ module dfe_mbist_sequencer #(
         read_invert = 1'b1;
       end
       3'd6: begin
-        write = (step != 2'd2);
+        write = ~step[0];
         write_invert = (step == 2'd0);
       end
       default: write = 1'b0;
@@ -152,11 +152,12 @@ module dfe_mbist_sequencer #(
   assign b_write = enable & port & write;
   assign b_address = port ? address : other_address;
 
-  // M6 writes ones and then zeros over the solid background, under stripe 1 and its inverse
+  // M6 writes ones and then zeros over the solid background, under stripe 1 and its inverse, and reads
+  // stripe 1 after each write
   assign data_background = (element == 3'd6) ? 3'd0 : background;
   assign data_invert = write_invert;
   assign mask_partial = (element == 3'd6);
-  assign mask_invert = (step == 2'd1);
+  assign mask_invert = (step == 2'd2);
 
   assign test = {active, a_enable, a_write, a_address, b_enable, b_write, b_address,
                  data_background, data_invert, mask_partial, mask_invert};
