@@ -334,6 +334,14 @@ RESET_PROOFS := build/reset_proofs
 reset-proofs:
 	tests/reset/run_proofs.sh $(RESET_PROOFS)
 
+# Memory self-test on the RTL with one fault planted in a macro's model a run, and a run with a wrong
+# expected report that must fail
+MBIST_FAULTS ?= build/mbist_faults
+
+.PHONY: mbist-faults
+mbist-faults:
+	SIMULATION=$(SIMULATION) RTL_FILES="$(RTL_FILES)" tests/mbist/run.sh $(MBIST_FAULTS)
+
 # Electromigration of every signal and clock net of the routed design under the grade
 check-em: $(DESIGN_BUILD)/spef/final_slow.spef
 	python3 scripts/check_em.py $(DESIGN_BUILD)/final.def $(DESIGN_BUILD)/spef/final_slow.spef
@@ -391,6 +399,21 @@ power-em: $(DESIGN_BUILD)/spef/final_slow.spef
 	  grep -v '^VDD [MTV]\|^VSS [MTV]' $(POWER_EM)/$$corner.rpt; \
 	done
 
+# Power, static drop and grid electromigration with all ten macros active in the memory self-test. The
+# sign-off's configuration is copied beside the build with the self-test's bench run and window as its power
+# workload; the grid check then runs on that activity.
+MBIST_RUN := test=mbist
+MBIST_CONFIG := build/signoff/dfe.mbist.toml
+MBIST_POWER := build/signoff/dfe.mbist
+
+.PHONY: power-mbist
+power-mbist: $(DESIGN_BUILD)/spef/final_slow.spef
+	@mkdir -p $(dir $(MBIST_CONFIG))
+	{ cat signoff/dfe.toml; printf '\n[power]\nworkload = "%s"\nfrom_ns = "mbist_begin_ns"\nto_ns = "mbist_end_ns"\n' \
+	  '$(MBIST_RUN)'; } > $(MBIST_CONFIG)
+	signoff run $(MBIST_CONFIG) --only power,ir --out $(MBIST_POWER)
+	$(MAKE) power-em POWER_ACTIVITY=$(MBIST_POWER)/activity/activity.tcl POWER_EM=$(DESIGN_BUILD)/power_em_mbist
+
 # Planted bad input for power-em: the chip feeds each net at one crossing only, so the whole current of the
 # slow corner passes one source, and the grid check must fail on it
 .PHONY: power-em-fault
@@ -418,6 +441,7 @@ ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) mutant-proofs
 	$(MAKE) reset-proofs
+	$(MAKE) mbist-faults
 	$(MAKE) fill-guards
 	$(MAKE) check-place
 	$(MAKE) check-route

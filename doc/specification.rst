@@ -406,8 +406,8 @@ the capture and estimate memories hold only those bits.
 In M1 both ports of a two-port are active in one cycle, on two
 neighbouring words, and the two never access one word in one cycle. A
 read issued in cycle ``t`` reaches the macro at the edge that ends
-``t``, its register at the next edge, and is compared in cycle ``t +
-2``. Busy falls one cycle after the last compare, when the flags and the
+``t``, its register at the next edge, and is compared in cycle
+``t + 2``. Busy falls one cycle after the last compare, when the flags and the
 first failure are complete, so the test is busy for the longest sequence
 plus three cycles: 55,299 cycles, 0.442 ms at 125 MHz. Busy rises at the
 edge after a start. ``mbist_done`` rises at the 55,300th ``clk`` edge

@@ -51,6 +51,10 @@ module reset_sim_tb;
 
   logic [9:0]  scan_out;
 
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
+
   bit checking = 1'b0;
   bit traffic = 1'b0;
   int unknown_edges = 0;
@@ -89,7 +93,10 @@ module reset_sim_tb;
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        (10'd0),
-    .scan_out       (scan_out)
+    .scan_out       (scan_out),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
   );
 
   // Clocks
@@ -106,8 +113,8 @@ module reset_sim_tb;
   end
 
   // Control outputs at every edge of clk
-  wire [15:0] control = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
-                         m_axis_tvalid, scan_out};
+  wire [17:0] control = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                         m_axis_tvalid, scan_out, mbist_done, mbist_fail};
 
   always @(posedge clk or negedge clk) begin
     if (checking) begin
@@ -115,9 +122,9 @@ module reset_sim_tb;
       if ($isunknown(control)) begin
         unknown_edges++;
         if (unknown_edges <= 10)
-          $error("unknown control output at %s edge: awready %b wready %b arready %b bvalid %b rvalid %b tvalid %b scan_out %b",
+          $error("unknown control output at %s edge: awready %b wready %b arready %b bvalid %b rvalid %b tvalid %b scan_out %b mbist_done %b mbist_fail %b",
                  clk ? "rising" : "falling", s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
-                 s_axil_rvalid, m_axis_tvalid, scan_out);
+                 s_axil_rvalid, m_axis_tvalid, scan_out, mbist_done, mbist_fail);
       end
     end
   end
