@@ -205,6 +205,49 @@ per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
 
+``make power-em`` solves the same grid in the layout tool at the slow and
+fast corners, with each corner's cell power at the sign-off's workload and
+the same 435 ``VDD`` and 396 ``VSS`` crossings as 5 um sources. Its solver
+takes each layer's resistance from the layout's wire estimates, which are
+the kit's fits for signal wires: Metal1 at 1.37 ohm a square against the
+technology LEF's 0.135, Metal2 at 0.51 and Metal3 at 0.31 against 0.103.
+Nearly all of the drop lies on the Metal1 rails between their via stacks,
+so the flow read 5 to 8 times the sign-off's drop. The flow now gives the
+solver the LEF's sheet and cut resistances, which the sign-off's solver
+reads too. The two then agree pin by pin within the difference of their
+currents: the cells draw 61 mA at slow and 73 mA at fast against 85 mA in
+the sign-off, and the flow's pins see 0.62 to 0.98 of the sign-off's drop
+(10th to 90th percentile). On the layout of release run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - solver
+     - supply
+     - ``VDD``
+     - ``VSS``
+   * - sign-off
+     - 1.2 V, 102.3 mW
+     - 0.64 mV (0.053%)
+     - 0.49 mV (0.040%)
+   * - layout tool, slow
+     - 1.08 V, 65.8 mW
+     - 0.56 mV (0.051%)
+     - 0.70 mV (0.065%)
+   * - layout tool, fast
+     - 1.32 V, 96.9 mW
+     - 0.69 mV (0.052%)
+     - 0.86 mV (0.065%)
+   * - layout tool with the fitted values, slow
+     - 1.08 V, 65.8 mW
+     - 3.25 mV (0.301%)
+     - 4.27 mV (0.395%)
+
+The chip should plan with 0.07% on each rail, the layout tool's ``VSS``
+figure, which is the largest at both corners, because the sign-off's
+figure holds at the nominal supply alone. That is under 0.9 mV, so nearly
+all of the 2% is still the chip's.
+
 Keep-outs
 ---------
 
@@ -308,9 +351,11 @@ neighbours.
 Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
-clock wire is at 0.46 of its limit (a clock trunk's Metal1 pin wire)
-and the worst grid via at 0.23 (run 14). The TopVia2 arrays and the
-TopMetal2 straps over the block are the chip's to size.
+clock wire is at 0.46 of its limit (a clock trunk's Metal1 pin wire,
+run 14). On the supply grid the worst is a ``VSS`` rail on Metal1 at
+0.22 of its limit and the worst via at 0.13, both at fast (``make
+power-em`` with the LEF's resistances, on the same layout). The TopVia2
+arrays and the TopMetal2 straps over the block are the chip's to size.
 
 Test
 ----
@@ -318,8 +363,8 @@ Test
 Scan shift runs with ``scan_mode`` and ``scan_en`` high and both clock
 pins on the shift clock (25 MHz). ``scan_mode`` high holds the block's
 resets released whatever ``rst_n`` and ``aresetn`` do, so that shift and
-capture are never cut by a reset. Both must be low in functional mode, and the SRAMs' BIST
-ports are tied off inside the block.
+capture are never cut by a reset. Both must be low in functional mode,
+and the SRAMs' BIST ports are tied off inside the block.
 
 ``scan_mode`` stays high through a whole test, but ``scan_en`` falls for
 the capture cycle of every pattern. It reaches every scan flip-flop and
@@ -348,6 +393,38 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,244
 cycles (release runs 12 and 14). No ATPG patterns are delivered.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Scan does not reach the ten SRAMs, which the memory self-test covers
+instead (specification, Memory self-test). The chip's production test
+runs it after scan, in functional mode:
+
+1. ``scan_mode`` and ``scan_en`` low, both clocks at their functional
+   rates (``clk`` 125 MHz), ``mbist_start`` low;
+2. ``rst_n`` pulsed for at least 64 ns, since scan leaves the block's
+   registers in any state;
+3. ``mbist_start`` raised for at least one ``clk`` cycle;
+4. ``mbist_done`` rises 55,300 ``clk`` edges after the first edge that
+   samples ``mbist_start`` high (0.442 ms), and ``mbist_fail`` is then
+   valid: low when all ten memories pass.
+
+``mbist_start`` is sampled on ``clk`` with an input budget of 4.0 ns, and
+``mbist_done`` and ``mbist_fail`` come from flip-flops with an output
+budget of 4.0 ns. A tester that cannot time the start pin to ``clk`` can
+drive it from a chip flip-flop on the same clock. Both outputs hold until
+the next start or ``rst_n``, so a slower tester can sample them any time
+after the 55,300 edges. The memory, port, word, March element and
+background of the first failure are in ``MBIST_FAILURE`` and the
+per-memory ``MBIST_ADDRESS[m]``, for diagnosis over AXI4-Lite.
+
+In the field, software writes 1 to ``MBIST_CONTROL[0]``, polls
+``MBIST_STATUS`` until done is set (about 0.45 ms) and reads the fail
+flags in ``MBIST_STATUS[25:16]``. The datapath stops while the test runs
+and restarts as after ``rst_n``, with the register settings kept, so the
+trellis decoder sees a gap in the symbol stream and the equalizer
+converges again. The test's power is under Power.
 
 Not checked
 -----------
@@ -443,17 +520,35 @@ two models differ by up to 0.75 ns on the AXI4-Lite ready outputs and by
 0.26 ns on ``rst_n`` at the slow corner.
 
 The setup and hold arcs contain the block's clock tree and its derates.
-The clock-to-output arcs carry no derate, so the chip must apply the
-on-chip variation of the block's constraints and ``grade.tcl`` to the
-``dfe`` instance as to any cell. The late clock-to-output time then reads
-up to 39 ps short at the fast corner (release runs 12 and 14), because the grade's hold aging
-derate there applies to the block's clock cells alone. The early times are
-exact, so hold at the chip is not affected.
+The clock-to-output arcs are written without derates, so the chip must
+apply the on-chip variation of the block's constraints and ``grade.tcl``
+to the ``dfe`` instance as to any cell. That derate is a data cell's
+(1.05 late and 0.95 early at fast, 1.113 late at slow). At the fast
+corner the grade ages the block's clock cells alone, by 1.092, which no
+derate of the instance can follow, so the late clock-to-output arcs there
+carry the difference themselves: 32 to 45 ps, more for a slower clock
+edge at the pin.
 
-``rst_n`` and ``aresetn`` have setup arcs against both clocks that count
-the clock's insertion delay, where the block's constraints bound these
-paths to 8 ns without it. They reach only synchronizers, so the chip
-should bound them as the block does. ``scan_mode`` has no arcs in either
+Every arc is then made to bound the delivered netlist. ``make handoff``
+times ``dfe.v`` with its SPEF under the mode's constraints at every entry
+of the model's tables, that is at each clock edge rate for the
+clock-to-output arcs and at each pair of clock and data edge rates for
+setup and hold. Late clock-to-output, setup and hold entries are raised
+and early ones lowered until each covers the netlist's own figure, with
+1 ps to spare. Setup and hold entries also take the error that a timer
+could make by interpolating between them, from the curvature of the
+netlist's figures, which is up to 13 ps at slow edges. At the slow corner
+the late arcs read up to 18 ps long, because the chip's 1.113 also falls
+on the block's wires, which the block derates by 1.05.
+
+``rst_n`` and ``aresetn`` have setup arcs against both clocks. The
+block's constraints bound these paths to 8 ns without the clock's
+insertion delay, so their arcs leave it out too and read 0.93 ns (fast)
+and 2.17 ns (slow) later than the writer gave them at an ideal clock edge.
+They reach only synchronizers. A chip that bounds them from its reset
+source to the pin with the clock's latency left out keeps the block's
+8 ns, and one that times them against the clock is pessimistic by the
+insertion delay. ``scan_mode`` has no arcs in either
 model, because both modes hold it constant, so it is a static signal to
 the chip's timing. ``scan_en`` has none in the functional models, which
 hold it low, and setup and hold arcs against both clocks in the shift
@@ -492,13 +587,34 @@ within 1 ps: +0.283 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
-setup, hold or clock-to-output time. Over all ports, modes and corners,
-setup and hold agree to 0.6 ps and the early clock-to-output time to
-2.3 ps. The late clock-to-output time is up to 14.7 ps long at the slow
-corner and up to 38.8 ps short at the fast one, as said above (release
-runs 12 and 14). Some ports in the
-functional mode, from release run 12 (in run 14 ``s_axis_tdata[0]`` reads
--1.079 / 1.728 at slow, after the repair at the crosstalk bound):
+setup, hold or clock-to-output time. The two are compared at ideal edges
+with the constraints' 20 fF loads, and again at 0.3 ns edges on every
+input with 50 fF loads, between the entries of the model's tables.
+``make check-handoff`` fails where an arc of either mode does not bound
+the netlist, or exceeds it by more than 20 ps (setup and hold), 5 ps
+(early) or 25 ps (late). On the layout of release run 14 the margins by
+which the models bound the netlist were, over both modes and both points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - clock to output, early (ps)
+     - clock to output, late (ps)
+   * - slow
+     - 1.0 to 12.0
+     - 1.0 to 12.8
+     - 0.6 to 3.3
+     - 4.0 to 17.8
+   * - fast
+     - 1.0 to 8.1
+     - 1.0 to 7.3
+     - 0.7 to 1.9
+     - 1.1 to 2.5
+
+Some ports in the functional mode at ideal edges, on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -511,40 +627,46 @@ functional mode, from release run 12 (in run 14 ``s_axis_tdata[0]`` reads
      - fast, model
    * - ``s_axis_tdata[0]``
      - setup / hold
-     - -0.976 / 1.641
-     - -0.976 / 1.641
-     - -0.466 / 0.691
-     - -0.466 / 0.691
+     - -1.079 / 1.728
+     - -1.078 / 1.729
+     - -0.507 / 0.727
+     - -0.506 / 0.728
    * - ``s_axis_tvalid``
      - setup / hold
      - 0.557 / 1.747
-     - 0.557 / 1.747
+     - 0.559 / 1.748
      - 0.145 / 0.739
-     - 0.145 / 0.739
+     - 0.146 / 0.740
    * - ``s_axil_wdata[0]``
      - setup / hold
-     - -1.218 / 1.813
-     - -1.218 / 1.813
-     - -0.569 / 0.774
-     - -0.569 / 0.775
+     - -1.216 / 1.810
+     - -1.215 / 1.812
+     - -0.568 / 0.774
+     - -0.567 / 0.775
+   * - ``rst_n``
+     - setup to ``clk``
+     - 0.875
+     - 0.876
+     - 0.305
+     - 0.306
    * - ``m_axis_tdata[0]``
      - clock to output, late / early
      - 3.686 / 3.113
-     - 3.701 / 3.113
+     - 3.701 / 3.112
      - 1.459 / 1.273
-     - 1.426 / 1.273
+     - 1.460 / 1.272
    * - ``m_axis_tvalid``
      - clock to output, late / early
      - 3.366 / 2.853
-     - 3.380 / 2.853
+     - 3.381 / 2.852
      - 1.346 / 1.177
-     - 1.314 / 1.177
+     - 1.348 / 1.176
    * - ``s_axil_rdata[0]``
      - clock to output, late / early
      - 3.256 / 2.760
-     - 3.259 / 2.760
+     - 3.260 / 2.759
      - 1.334 / 1.164
-     - 1.296 / 1.164
+     - 1.336 / 1.163
 
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.

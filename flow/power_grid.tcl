@@ -109,6 +109,36 @@ if {[llength $turned] > 0} {
 
 pdngen
 
+# Where a Metal5 strap ends on a TopMetal1 strap above a rail of its net, the strap's TopVia1 array
+# and the rail stack's smaller one overlap with cuts out of line, which the router reads as shorts.
+# The strap's array alone joins both, so the one inside it goes.
+set overlapped 0
+foreach net_name {VDD VSS} {
+  set corners [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via5_6_* [[$box getBlockVia] getName]]} {
+        dict lappend corners "[$box xMin] [$box yMin]" $box
+      }
+    }
+  }
+  dict for {corner boxes} $corners {
+    if {[llength $boxes] < 2} {
+      continue
+    }
+    set largest [lindex [lsort -integer -decreasing -index 1 [lmap box $boxes {
+      list $box [expr {[$box getDX] * [$box getDY]}]
+    }]] 0 0]
+    foreach box $boxes {
+      if {$box ne $largest && [$box xMax] <= [$largest xMax] && [$box yMax] <= [$largest yMax]} {
+        odb::dbSBox_destroy $box
+        incr overlapped
+      }
+    }
+  }
+}
+puts "power grid: $overlapped TopVia1 arrays inside a strap's array removed"
+
 # Every macro supply pin on the grid
 foreach inst [concat $upright $turned] {
   foreach iterm [$inst getITerms] {
