@@ -227,12 +227,25 @@ $(HANDOFF)/dfe_$(1).sdc: $(HANDOFF_ROUTED) $(call HANDOFF_SPEF,slow) $(call HAND
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-# Timing model of each mode at each corner, one corner a session. Arguments: mode, corner.
+# Timing model of each mode at each corner, one corner a session. The model as written is then raised or lowered
+# arc by arc to bound the delivered netlist's own figures under the delivered constraints. Arguments: mode, corner.
+HANDOFF_WRITTEN = $(HANDOFF_WORK)/written/dfe_$(1)_$(2).lib
+HANDOFF_BOUNDS = $(HANDOFF_WORK)/bounds/$(1)_$(2).txt
 define handoff_model
-$(HANDOFF)/dfe_$(1)_$(2).lib: $(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) FORCE
-	$$(call when_changed,$$@,$(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) flow/handoff_timing.tcl flow/grade.tcl $$(CONSTRAINTS) tools/tools.mk,THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT),\
+$(HANDOFF)/dfe_$(1)_$(2).lib: $(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) $(HANDOFF)/dfe.lef $(HANDOFF)/dfe_$(2).spef \
+  $(HANDOFF)/dfe_$(1).sdc $(HANDOFF)/grade.tcl FORCE
+	$$(call when_changed,$$@,$(HANDOFF_ROUTED) $(call HANDOFF_SPEF,$(2)) $(HANDOFF)/dfe.v $(HANDOFF)/dfe_$(2).spef \
+	  $(HANDOFF)/dfe_$(1).sdc $(HANDOFF)/grade.tcl flow/handoff_timing.tcl \
+	  flow/handoff_bounds.tcl flow/handoff_probe.tcl scripts/handoff_bounds.py flow/grade.tcl $$(CONSTRAINTS) tools/tools.mk,\
+	  THREADS=$$(THREADS) PDK_ROOT=$$(PDK_ROOT) FLOW_HOME=$$(FLOW_HOME),\
+	  { mkdir -p $(HANDOFF_WORK)/written $(HANDOFF_WORK)/bounds && \
 	  STAGE_INPUT=$(HANDOFF_ROUTED) SPEF_FILE=$(call HANDOFF_SPEF,$(2)) SDC_FILE=constraints/$(1).sdc MODE=$(1) CORNER=$(2) \
-	  VIEWS_SDC=$(HANDOFF_WORK)/views_$(1)_$(2).sdc STAGE_OUTPUT=$$@ $$(LAYOUT) flow/handoff_timing.tcl)
+	    VIEWS_SDC=$(HANDOFF_WORK)/views_$(1)_$(2).sdc STAGE_OUTPUT=$(call HANDOFF_WRITTEN,$(1),$(2)) \
+	    $$(LAYOUT) flow/handoff_timing.tcl && \
+	  HANDOFF_DIR=$(HANDOFF) MODE=$(1) CORNER=$(2) \
+	    MODEL=$(call HANDOFF_WRITTEN,$(1),$(2)) STAGE_OUTPUT=$(call HANDOFF_BOUNDS,$(1),$(2)) \
+	    $$(LAYOUT) flow/handoff_bounds.tcl && \
+	  python3 scripts/handoff_bounds.py apply $(call HANDOFF_WRITTEN,$(1),$(2)) $(call HANDOFF_BOUNDS,$(1),$(2)) $$@; })
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
@@ -431,10 +444,12 @@ power-em-fault: $(DESIGN_BUILD)/spef/final_slow.spef
 	    echo "PASS power-em fails on one crossing a net"; \
 	  else echo "FAIL power-em passed one crossing a net (exit $$status)"; exit 1; fi
 
-# Own checks of the fill stages on planted bad inputs
+# Own checks of the fill stages on planted bad inputs, the layout stages among them on a small routed block
+FILL_GUARDS ?= build/fill_guards
+
 .PHONY: fill-guards
 fill-guards:
-	$(PYTHON_EXE) tests/fill/check_guards.py
+	LAYOUT="$(LAYOUT)" $(PYTHON_EXE) tests/fill/check_guards.py --work $(FILL_GUARDS)
 
 # Continuous integration
 ci: check-cases

@@ -209,15 +209,17 @@ crossing of its own net at least every 300 um.
 fast corners, with each corner's cell power at the sign-off's workload and
 the same 435 ``VDD`` and 396 ``VSS`` crossings as 5 um sources. Its solver
 takes each layer's resistance from the layout's wire estimates, which are
-the kit's fits for signal wires: Metal1 at 1.37 ohm a square against the
-technology LEF's 0.135, Metal2 at 0.51 and Metal3 at 0.31 against 0.103.
+the kit's fits for signal wires. They put Metal1 at 1.37 ohm a square
+against the technology LEF's 0.135, and Metal2 and Metal3 at 0.51 and
+0.31 against 0.103.
 Nearly all of the drop lies on the Metal1 rails between their via stacks,
 so the flow read 5 to 8 times the sign-off's drop. The flow now gives the
 solver the LEF's sheet and cut resistances, which the sign-off's solver
 reads too. The two then agree pin by pin within the difference of their
-currents: the cells draw 61 mA at slow and 73 mA at fast against 85 mA in
+currents. The cells draw 61 mA at slow and 73 mA at fast against 85 mA in
 the sign-off, and the flow's pins see 0.62 to 0.98 of the sign-off's drop
-(10th to 90th percentile). On the layout of release run 14:
+(10th to 90th percentile). On the layout of release run 14 the drops are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -522,12 +524,12 @@ two models differ by up to 0.75 ns on the AXI4-Lite ready outputs and by
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
 apply the on-chip variation of the block's constraints and ``grade.tcl``
-to the ``dfe`` instance as to any cell. That derate is a data cell's
-(1.05 late and 0.95 early at fast, 1.113 late at slow). At the fast
-corner the grade ages the block's clock cells alone, by 1.092, which no
-derate of the instance can follow, so the late clock-to-output arcs there
-carry the difference themselves: 32 to 45 ps, more for a slower clock
-edge at the pin.
+to the ``dfe`` instance as to any cell. That derate is a data cell's,
+0.95 early at both corners, and 1.05 late at fast and 1.113 at slow. At
+the fast corner the grade ages the block's clock cells alone, by 1.092,
+which no derate of the instance can follow, so the late clock-to-output
+arcs there carry the difference themselves. It is 32 to 45 ps, more for
+a slower clock edge at the pin.
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry

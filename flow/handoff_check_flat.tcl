@@ -38,6 +38,8 @@ if {$::env(PROBE)} {
   write_probe_sdc $::env(SDC_FILE) $probe
   read_sdc $probe
   report_port_figures $::env(REPORT)
+  set_probe_edges
+  report_port_figures [file rootname $::env(REPORT)]_edges.txt
 } else {
   read_sdc $::env(SDC_FILE)
   set output [open $::env(REPORT) w]

@@ -167,3 +167,5 @@ set probe $work_dir/probe_model_${mode}_$corner.sdc
 write_probe_sdc $handoff_dir/dfe_$mode.sdc $probe
 read_sdc $probe
 report_port_figures $work_dir/probe_model_${mode}_$corner.txt
+set_probe_edges
+report_port_figures $work_dir/probe_model_${mode}_${corner}_edges.txt

@@ -96,3 +96,10 @@ proc report_port_figures {path} {
   }
   close $output
 }
+
+# Second point of the port figures, away from the first entries of the model's tables: slower edges at every input,
+# the clock pins included, and a heavier load at every output
+proc set_probe_edges {} {
+  set_input_transition 0.3 [all_inputs]
+  set_load 0.05 [all_outputs]
+}

@@ -69,6 +69,50 @@ foreach port [get_ports *] {
 puts "activity: $unset_pins of $pins pins without the workload's activity"
 report_power -scene $corner
 
+# Grid resistance
+# The solver takes each layer's resistance from the estimates of common.tcl, the kit's fits for signal wires,
+# which put Metal1 at ten times the technology's sheet resistance and Metal2 at five. The grid's rails and straps
+# follow the sheet and cut resistances of the flow platform's technology LEF, which the sign-off's solver reads
+# too, so this corner takes those. A layer's estimate is per micron of its minimum width.
+set sheet {}
+set cut {}
+set min_width {}
+set layer ""
+set technology [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+while {[gets $technology line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer eq ""} {
+    continue
+  } elseif {[regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> value] && ![dict exists $min_width $layer]} {
+    dict set min_width $layer $value
+  } elseif {[regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.]+)\s*;} $line -> value]} {
+    dict set sheet $layer $value
+  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> value]} {
+    dict set cut $layer $value
+  }
+}
+close $technology
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  if {![dict exists $sheet $name] || ![dict exists $min_width $name]} {
+    puts "FAIL the technology LEF gives no sheet resistance or width of $name"
+    exit 1
+  }
+  set ohms_per_micron [expr {[dict get $sheet $name] / [dict get $min_width $name]}]
+  set_layer_rc -layer $name -corner $corner -resistance [expr {$ohms_per_micron / 1e3}]
+  puts [format "grid %s %.4f ohm/sq" $name [dict get $sheet $name]]
+}
+foreach name {Via1 Via2 Via3 Via4 TopVia1} {
+  if {![dict exists $cut $name]} {
+    puts "FAIL the technology LEF gives no resistance of $name"
+    exit 1
+  }
+  set_layer_rc -via $name -corner $corner -resistance [expr {[dict get $cut $name] / 1e3}]
+  puts [format "grid %s %.1f ohm a cut" $name [dict get $cut $name]]
+}
+
 # Voltage sources at the chip's TopMetal2 crossings
 # The crossing of a 10 um TopMetal2 strap with a 5 um TopMetal1 strap is taken as a 5 um square source.
 set sources {VDD {} VSS {}}

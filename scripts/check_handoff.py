@@ -21,13 +21,19 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = ("TopVia2", "TopMetal2")
 PHYSICAL_MASTER = re.compile(r"^(sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_antennanp)$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", re.MULTILINE)
-TABLE_PORTS = ("s_axis_tdata[0]", "s_axis_tvalid", "s_axil_wdata[0]", "m_axis_tdata[0]", "m_axis_tvalid",
-               "s_axil_rdata[0]", "scan_in[0]", "scan_out[0]")
 
-# Model against flat netlist, ns. At the fast corner the grade derates the block's late clock cells alone and the
-# model's delay arcs carry no derate of their own, so the late clock-to-output time may fall short by the derate's
-# share of the latest clock tree path of the model, and at most by 35 ps where that is less.
-TOLERANCE = {"setup": 0.002, "hold": 0.002, "early": 0.005, "late": 0.035}
+# Model against flat netlist, ns. Every arc must bound the flat netlist: setup, hold and the late clock-to-output
+# time no shorter, the early clock-to-output time no longer. Beyond that the model may be pessimistic by the guard
+# of its bounds, its setup and hold tables also by the error of interpolating the block between their entries (up
+# to 13 ps at slow edges), and its late arcs at the slow corner by the grade's aging, which the chip's derate of the
+# model's arc puts on the block's wires too (up to 18 ps).
+PESSIMISM = {"setup": 0.020, "hold": 0.020, "early": 0.005, "late": 0.025}
+TABLE_PORTS = ("s_axis_tdata[0]", "s_axis_tvalid", "s_axil_wdata[0]", "m_axis_tdata[0]", "m_axis_tvalid",
+               "s_axil_rdata[0]", "scan_in[0]", "scan_out[0]", "rst_n", "aresetn")
+
+# Points at which the model and the flat netlist are compared: ideal edges with the constraints' 20 fF, and the
+# second point of flow/handoff_probe.tcl, as read-back report suffixes
+PROBE_POINTS = {"": "ideal edges", "_edges": "0.3 ns edges, 50 fF"}
 
 # Worst slack of the netlist and SPEF against the database and SPEF that the models came from, under the same
 # constraints, ns (the session logs give three digits)
@@ -323,22 +329,6 @@ def clock_tree_paths(pin):
     return found
 
 
-# The earliest and latest rising clock edge at the registers, as the session that wrote the model logged them, against
-# the first entry of the model's clock tree path tables, which is for an ideal edge at the pin
-def fast_clock_derate_share(handoff, mode):
-    """The late clock derate of the grade at the fast corner, less one, times the latest clock pin of the model."""
-    grade = read(handoff / "grade.tcl")
-    factors = [re.search(rf"^set {name} (\S+)$", grade, re.M) for name in ("ocv_late", "hold_aging")]
-    if None in factors:
-        raise Unreadable("grade.tcl gives no ocv_late or hold_aging")
-    derate = float(factors[0].group(1)) * float(factors[1].group(1))
-    log = handoff / f"dfe_{mode}_fast.lib.log"
-    latest = [float(value) for value in re.findall(r"^insertion \w+ minimum \S+ mean \S+ maximum (\S+)$", read(log), re.M)]
-    if not latest:
-        raise Unreadable(f"{log.name}: no insertion")
-    return (derate - 1.0) * max(latest)
-
-
 def check_insertion(handoff, mode, corner, clocks, pins):
     log = handoff / f"dfe_{mode}_{corner}.lib.log"
     logged = {}
@@ -565,39 +555,48 @@ def check_readback(handoff, work, ports, design_build):
         print(f"flow, routed and repaired: setup {flow['max'][0]}, hold {flow['min'][0]}")
 
     # Model against flat netlist
-    print("\nPort figures, model against flat netlist (ns): setup and hold at inputs, clock-to-output at outputs")
-    print(f"{'mode':6}{'corner':7}{'check':7}{'compared':>9}{'largest difference':>20}  port")
+    print("\nPort figures, model against flat netlist (ns): setup and hold at inputs, clock-to-output at outputs; the")
+    print("margin is how far the model is on the safe side of the flat netlist, and must not be negative")
+    print(f"{'mode':6}{'corner':7}{'point':21}{'check':7}{'compared':>9}{'least margin':>14}  {'port':18}"
+          f"{'most margin':>12}  port")
     table = []
     for mode in MODES:
-        sdc = read(handoff / f"dfe_{mode}.sdc")
-        excepted = sdc_ports(sdc, r"^\s*set_(?:max_delay|min_delay|false_path|multicycle_path)\s.*?-(?:from|to)\s", ports)
         for corner in CORNERS:
-            flat = figures(work / f"probe_flat_{mode}_{corner}.txt")
-            model = figures(work / f"probe_model_{mode}_{corner}.txt")
-            if set(flat) != set(model):
-                fail(f"model {mode} {corner}: checks in one run only: {sorted(set(flat) ^ set(model))}")
-            if not flat:
-                raise Unreadable(f"probe_flat_{mode}_{corner}.txt: no figures")
-            allowed = dict(TOLERANCE)
-            if corner == "fast":
-                allowed["late"] = max(TOLERANCE["late"], fast_clock_derate_share(handoff, mode))
-            for check in TOLERANCE:
-                keys = [key for key in set(flat) & set(model) if key[2] == check and key[0] not in excepted]
-                if not keys:
-                    raise Unreadable(f"model {mode} {corner}: no {check} figure")
-                worst = max(keys, key=lambda key: (abs(model[key] - flat[key]), key))
-                difference = model[worst] - flat[worst]
-                print(f"{mode:6}{corner:7}{check:7}{len(keys):9}{difference:+20.4f}  {worst[0]}")
-                if abs(difference) > allowed[check]:
-                    fail(f"model {mode} {corner}: {check} at {worst[0]} {model[worst]:.4f} ns, "
-                         f"flat {flat[worst]:.4f}")
-            for key in sorted(flat):
-                if mode == "func" and (key[0] in TABLE_PORTS or key[0] in excepted) and key in model:
-                    table.append((key[0], key[1], key[2], corner, flat[key], model[key]))
-    print("\nfunc mode, selected ports (ns); ports under a timing exception are not judged")
-    print(f"{'port':18}{'clock':6}{'check':7}{'corner':7}{'flat':>9}{'model':>9}{'difference':>12}")
-    for port, clock, check, corner, flat_value, model_value in sorted(table, key=lambda row: (row[0], row[2], row[3])):
-        print(f"{port:18}{clock:6}{check:7}{corner:7}{flat_value:9.4f}{model_value:9.4f}{model_value - flat_value:+12.4f}")
+            for suffix, point in PROBE_POINTS.items():
+                flat = figures(work / f"probe_flat_{mode}_{corner}{suffix}.txt")
+                model = figures(work / f"probe_model_{mode}_{corner}{suffix}.txt")
+                if set(flat) != set(model):
+                    fail(f"model {mode} {corner}: checks in one run only at {point}: {sorted(set(flat) ^ set(model))}")
+                if not flat:
+                    raise Unreadable(f"probe_flat_{mode}_{corner}{suffix}.txt: no figures")
+                for check, pessimism in PESSIMISM.items():
+                    keys = [key for key in set(flat) & set(model) if key[2] == check]
+                    if not keys:
+                        raise Unreadable(f"model {mode} {corner}: no {check} figure at {point}")
+                    sign = -1.0 if check == "early" else 1.0
+                    margins = {key: sign * (model[key] - flat[key]) for key in keys}
+                    least = min(keys, key=lambda key: (margins[key], key))
+                    most = max(keys, key=lambda key: (margins[key], key))
+                    print(f"{mode:6}{corner:7}{point:21}{check:7}{len(keys):9}{margins[least]:+14.4f}  {least[0]:18}"
+                          f"{margins[most]:+12.4f}  {most[0]}")
+                    short = [key for key in keys if margins[key] < 0.0]
+                    if short:
+                        fail(f"model {mode} {corner}: {check} at {least[0]} does not bound the flat netlist: "
+                             f"{model[least]:.4f} ns against {flat[least]:.4f} at {point} ({len(short)} of "
+                             f"{len(keys)} ports short)")
+                    if margins[most] > pessimism:
+                        fail(f"model {mode} {corner}: {check} at {most[0]} is {margins[most] * 1000:.1f} ps beyond the "
+                             f"flat netlist, more than {pessimism * 1000:.0f}: {model[most]:.4f} ns against "
+                             f"{flat[most]:.4f} at {point}")
+                for key in sorted(flat):
+                    if mode == "func" and key[0] in TABLE_PORTS and key in model:
+                        table.append((key[0], key[1], key[2], corner, point, flat[key], model[key]))
+    print("\nfunc mode, selected ports (ns)")
+    print(f"{'port':18}{'clock':6}{'check':7}{'corner':7}{'point':21}{'flat':>9}{'model':>9}{'difference':>12}")
+    for port, clock, check, corner, point, flat_value, model_value in sorted(
+            table, key=lambda row: (row[0], row[2], row[3], row[4])):
+        print(f"{port:18}{clock:6}{check:7}{corner:7}{point:21}{flat_value:9.4f}{model_value:9.4f}"
+              f"{model_value - flat_value:+12.4f}")
 
 
 def main():

@@ -190,6 +190,13 @@ command = "python3 scripts/check_handoff.py build/dfe/handoff --only readback --
 says = "FAIL model func slow: late at m_axis_tvalid"
 
 [[fault]]
+name = "handoff_model_short"
+needs = ["build/dfe/handoff/dfe.v"]
+build = "python3 tests/faults/handoff_model_short.py build/dfe/handoff_work/readback/probe_model_func_fast.txt"
+command = "python3 scripts/check_handoff.py build/dfe/handoff --only readback --readback build/dfe/handoff_work/readback"
+says = "FAIL model func fast: late at m_axis_tvalid does not bound the flat netlist"
+
+[[fault]]
 name = "unrouted_net"
 needs = ["build/dfe/final.def"]
 build = "python3 tests/faults/unrouted_net.py build/dfe/final.def"
