@@ -910,12 +910,16 @@ on a rail's Via1 stack. The grid carries its current with a margin of
 3.8 or more on every layer, with each via counted as a single cut where
 the stacks have 12 (Via1 to Via4) and 5 (TopVia1).
 
-The drop that the layout tool reads is 5 to 8 times the sign-off's at
-the same pins (0.053% and 0.040% at 102.3 mW in run 12). Giving it the
-technology LEF's sheet resistances in place of the corners' fitted layer
-values changed no figure, so the cause is not yet known. Both drops are
-far below the 2% target, and the ratios above depend on how the current
-divides between branches more than on the absolute resistance.
+The layout tool's solver read 5 to 8 times the sign-off's drop at the
+same pins up to Release 1.2. It takes each layer's resistance from the
+layout's wire estimates, the kit's fits for signal wires (Metal1 at 1.37
+ohm a square against the technology LEF's 0.135), and nearly all of the
+drop lies on the Metal1 rails. With the LEF's sheet and cut resistances
+set in the power grid script, the two solvers agree within the
+difference of their currents (integration notes, Power). The ratios
+above depend on how the current divides between branches more than on
+the absolute resistance, and the grid's worst ratio with the corrected
+resistances is 0.22 on the Release 1.2 layout.
 
 ``make power-em`` fails when any ratio is over 1 or a report cannot be
 read. ``make power-em-fault`` feeds each net at a single crossing, and
