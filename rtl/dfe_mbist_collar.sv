@@ -28,16 +28,16 @@ module dfe_mbist_collar #(
   assign {valid, port, address, background, invert, element} = compare;
 
   // Background expanded over the used bits
-  always_comb begin
+  function automatic logic [WIDTH-1:0] stripe(input int number);
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      expected[bit_index] = invert;
-      for (int stripe = 1; stripe < 8; stripe++) begin
-        if (background == 3'(stripe)) begin
-          expected[bit_index] = invert ^ bit_index[stripe-1];
-        end
-      end
+      stripe[bit_index] = bit_index[number-1];
     end
-  end
+  endfunction
+
+  localparam logic [WIDTH-1:0] STRIPE [1:7] = '{stripe(1), stripe(2), stripe(3), stripe(4), stripe(5), stripe(6),
+                                                stripe(7)};
+
+  assign expected = ((background == 3'd0) ? '0 : STRIPE[background]) ^ {WIDTH{invert}};
 
   assign data = port ? b_data : a_data;
   assign fail_now = valid & (data != expected);

@@ -32,17 +32,16 @@ module dfe_sram_2p_512x16 (
           test_b_address, test_background, test_invert, test_mask_partial, test_mask_invert} = test;
 
   // Background over the full width, and stripe 1 or its inverse as the mask
-  always_comb begin
+  function automatic logic [15:0] stripe(input int number);
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      test_data[bit_index] = test_invert;
-      for (int stripe = 1; stripe < 8; stripe++) begin
-        if (test_background == 3'(stripe)) begin
-          test_data[bit_index] = test_invert ^ bit_index[stripe-1];
-        end
-      end
-      test_mask[bit_index] = ~test_mask_partial | (test_mask_invert ^ bit_index[0]);
+      stripe[bit_index] = bit_index[number-1];
     end
-  end
+  endfunction
+
+  localparam logic [15:0] STRIPE [1:7] = '{stripe(1), stripe(2), stripe(3), stripe(4), stripe(5), stripe(6), stripe(7)};
+
+  assign test_data = ((test_background == 3'd0) ? '0 : STRIPE[test_background]) ^ {16{test_invert}};
+  assign test_mask = test_mask_partial ? STRIPE[1] ^ {16{test_mask_invert}} : '1;
 
   // Pins
   // Outside the test the mask is all ones, and port B writes only in the test, so neither needs the multiplexer.
