@@ -59,6 +59,7 @@
     "files": [
       "tb/dfe_tb_axi_master.sv",
       "tb/dfe_tb_symbol_monitor.sv",
+      "tb/dfe_tb_mbist_monitor.sv",
       "tb/dfe_tb.sv"
     ],
     "inc": [],
@@ -71,14 +72,14 @@
       "+case=move",
       "+case=placement",
       "+case=move_reset",
-      "+case=spacing",
-      "+case=registers",
-      "+case=resets",
+      "+case=registers,spacing,resets",
       "+case=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_min +verilator+rand+reset+1",
-      "+test=reset_sweep_read +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_sweep_write +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2",
+      "+case=mbist",
+      "+case=mbist_move",
+      "+case=mbist_abort +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

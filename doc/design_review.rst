@@ -6,7 +6,10 @@ in it and had only the requirements and the plan. Each worked concrete
 cases through it and reported the faults that they could show. A second
 set of cases (S1 to S5) was later found by reading the plan again. The table keeps every
 finding, the fix taken and the test or run that covers it. Bench runs are
-named by their plusargs (``tb/dfe_tb.sv``).
+named by their plusargs (``tb/dfe_tb.sv``). From Release 1.3 the cases
+``registers``, ``spacing`` and ``resets`` are replayed in one run of the
+sign-off's bench (``+case=registers,spacing,resets``), and each can still
+be run alone.
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +69,8 @@ named by their plusargs (``tb/dfe_tb.sv``).
      - Level handshakes, both ends cleared by either reset, a slave that
        starts only with both ends idle, and a minimum reset length of four
        ``aclk`` periods.
-     - ``+test=reset_sweep_read`` and ``+test=reset_sweep_write`` (each
-       reset in each cycle of a transfer) and ``+test=reset_min`` (both
+     - ``+test=reset_sweep`` (each reset in each cycle of a read and of a
+       write) and ``+test=reset_min`` (both
        resets at minimum length, alone and together, from random and
        all-ones start states)
    * - R7
@@ -107,16 +110,15 @@ named by their plusargs (``tb/dfe_tb.sv``).
      - The channel logic keeps each accepted transfer and completes it
        with ``SLVERR`` when ``rst_n`` cancels it; a valid response is held
        until taken.
-     - ``+test=reset_sweep_read`` and ``+test=reset_sweep_write``
-       (``rst_n`` in every cycle of a read and of a write)
+     - ``+test=reset_sweep`` (``rst_n`` in every cycle of a read and of a
+       write)
    * - S2
      - Asynchronous assertion of one domain's reset could half-load a
        register of the other domain, which keeps running.
      - high
      - Flip-flops read across the domains clear on a clock edge from a
        synchronized copy of the reset; payload flip-flops have no reset.
-     - ``+test=reset_sweep_read``, ``+test=reset_sweep_write`` and
-       ``+test=reset_min`` (settings unchanged after ``aresetn``). A
+     - ``+test=reset_sweep`` and ``+test=reset_min`` (settings unchanged after ``aresetn``). A
        zero-delay simulation cannot show a half-loaded register, so the
        structure is left to the crossing check, which passes in run 4
    * - S3
@@ -182,8 +184,10 @@ kept below with the test or run that covers each.
      - The BIST pins stay tied off, so ``*_BIST_EN`` never switches; a
        reset in mid-test is a reset during an access, as in operation, and
        the fill counts hide the word that it may corrupt.
-     - the bench's self-test reset sweep (``rst_n`` in each cycle of one
-       March element) on the RTL and the routed netlist
+     - ``+case=mbist_abort`` (``rst_n`` in each of the 256 cycles of M0 on
+       D0 and D1 and the cycles either side, the stream after the last
+       reset against the model) on the RTL, and the same case in the
+       timed netlist runs
    * - R13
      - Testing the two ports in turn misses a defect that bridges port
        A's and port B's word lines in one row, which the history and delay

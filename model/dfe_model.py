@@ -44,6 +44,16 @@ COEF_DATA = 0x104
 PRE_TARGET = 16
 CURSOR_TARGET = 18
 
+MBIST_CONTROL = 0x200
+MBIST_STATUS = 0x204
+MBIST_FAILURE = 0x208
+MBIST_ADDRESS = 0x240
+MBIST_MEMORIES = 10
+
+# busy cycles of the memory self-test, and clk edges from the edge that samples a start to done
+MBIST_BUSY = 55299
+MBIST_DONE = MBIST_BUSY + 1
+
 FB_RANGE = (48, 4032)
 PRE_RANGE = (-1024, -32)
 
@@ -54,6 +64,10 @@ READ_ANY = 3
 RESET = 4
 AXI_RESET = 5
 END = 6
+MBIST_START = 7
+
+# cycles from a register write's event to the latest edge at which it can take effect
+WRITE_REACH = 60
 
 
 def saturate(value, bits):
@@ -194,10 +208,14 @@ class Equalizer:
         self.field_sample = None
         self.magnitude = None
 
+        self.held = False
+        self.mbist_done = False
+
         self.flags = deque()
         self.last_pop = -10
         self.flag_hazards = []
         self.sync_hazards = []
+        self.held_clamps = []
         self.commits = []
 
     def _grow(self, needed):
@@ -210,6 +228,21 @@ class Equalizer:
             self.error_mu_ff = np.concatenate([self.error_mu_ff, np.zeros(extra, dtype=np.int64)])
             self.error_mu_fb = np.concatenate([self.error_mu_fb, np.zeros(extra, dtype=np.int64)])
             self.capacity += extra
+
+    def hold(self):
+        """Memory self-test start: the datapath, estimator and placement restart as after rst_n, while the
+        settings, counters and self-test state of the register file stay."""
+        kept = {name: getattr(self, name) for name in (
+            "control", "mu_ff", "mu_fb", "erase", "move_min", "coef_select", "clamped", "dropped",
+            "sync_ignored", "moves", "last_target", "flag_hazards", "sync_hazards", "held_clamps", "commits")}
+        self.reset()
+        for name, value in kept.items():
+            setattr(self, name, value)
+        self.held = True
+
+    def release(self):
+        self.held = False
+        self.mbist_done = True
 
     # registers
 
@@ -256,7 +289,12 @@ class Equalizer:
         if address == COEF_SELECT:
             return self.coef_select
         if address == COEF_DATA:
+            if self.held:
+                return 0
             return self.coefficient(self.coef_select & 0x1F, (self.coef_select >> 8) & 0x3F) & 0xFFFFFFFF
+        if address == MBIST_STATUS:
+            return int(self.held) | (int(self.mbist_done) << 1)
+        # the memories are fault-free, so MBIST_FAILURE and MBIST_ADDRESS[m] stay zero like MBIST_CONTROL
         return 0
 
     def write(self, address, data):
@@ -280,6 +318,10 @@ class Equalizer:
             self.coef_select = data & 0x3F1F
 
     def request(self, target, first, limits):
+        if self.held:
+            if clamp(first, *limits) != first:
+                self.held_clamps.append(target)
+            return
         kept = clamp(first, *limits)
         if kept != first:
             self.clamped = 1
@@ -480,19 +522,51 @@ class Run:
         self.dropped_offers = []
         self.ignored_offers = []
         self.commit_cycles = []
+        # memory self-test: the range of edges at which the running one started, and every one that ran
+        self.test = None
+        self.tests = []
+        self.aborted = []
 
     def replay(self, events):
         for number, event in enumerate(events):
+            self.finish_test(event.cycle)
             self.observe(number, event)
             if event.kind == SAMPLE:
                 self.offer(event)
+            elif event.kind == WRITE and event.address & 0xFFC == MBIST_CONTROL:
+                if event.data & 1:
+                    self.start_test(*self.reach(number, event))
             elif event.kind == WRITE:
                 self.equalizer.write(event.address, event.data)
             elif event.kind in (READ, READ_ANY):
                 self.reads[number] = self.equalizer.read(event.address)
             elif event.kind == RESET:
                 self.reset(event.cycle, event.data)
+            elif event.kind == MBIST_START:
+                self.start_test(event.cycle + 1, event.cycle + 1)
         return self
+
+    def reach(self, number, event):
+        """Edges at which a register write can take effect."""
+        return event.cycle + 1, event.cycle + WRITE_REACH
+
+    def start_test(self, first, last):
+        """A start sampled at an edge from first to last; ignored while a test runs."""
+        if self.test is not None:
+            return
+        self.symbols = [s for s in self.symbols if s.accepted + LATENCY - 1 <= first]
+        self.equalizer.hold()
+        self.last_accept = None
+        self.truths = {}
+        self.epoch += 1
+        self.test = (first, last)
+        self.tests.append(self.test)
+        self.blocked = (first + 1, last + MBIST_DONE)
+
+    def finish_test(self, cycle):
+        if self.test is not None and cycle + 1 > self.test[1] + MBIST_DONE:
+            self.equalizer.release()
+            self.test = None
 
     def observe(self, number, event):
         pass
@@ -521,6 +595,9 @@ class Run:
         self.symbols.append(Symbol(n, event.cycle, edge, user, word, error, soft, self.truths.get(n), self.epoch))
 
     def reset(self, cycle, length):
+        if self.test is not None:
+            self.aborted.append(self.test)
+        self.test = None
         self.symbols = [s for s in self.symbols if s.accepted + LATENCY - 1 < cycle]
         self.equalizer.reset()
         self.last_accept = None

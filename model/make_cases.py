@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dfe_model as model
 from dfe_model import (
-    COEF_DATA, COEF_SELECT, CONTROL, DROPPED, ERASE, FB_OFFSET, ID, MOVE_MIN, MOVES, MU_FB, MU_FF,
-    PENDING, PRE_OFFSET, STATUS, SYNC_IGNORED, AXI_RESET, END, READ, READ_ANY, RESET, SAMPLE, WRITE,
-    Event, Run,
+    COEF_DATA, COEF_SELECT, CONTROL, DROPPED, ERASE, FB_OFFSET, ID, MBIST_ADDRESS, MBIST_CONTROL, MBIST_DONE,
+    MBIST_FAILURE, MBIST_MEMORIES, MBIST_STATUS, MOVE_MIN, MOVES, MU_FB, MU_FF, PENDING, PRE_OFFSET, STATUS,
+    SYNC_IGNORED, AXI_RESET, END, MBIST_START, READ, READ_ANY, RESET, SAMPLE, WRITE, Event, Run,
 )
 
 SEGMENT = 832
@@ -90,6 +90,7 @@ class Timeline:
         self.now = 0
         self.axi_free = 0
         self.axi_windows = {}
+        self.test_end = None
 
     def add(self, cycle, kind, address=0, data=0, truth=None):
         assert cycle not in self.used, cycle
@@ -108,10 +109,13 @@ class Timeline:
     def extra(self, offset, data):
         self.add(self.now - offset, SAMPLE, 0, data)
 
-    def op(self, kind, address, data=0, at=None):
-        cycle = self.now if at is None else at
+    def free(self, cycle):
         while cycle in self.used:
             cycle += 1
+        return cycle
+
+    def op(self, kind, address, data=0, at=None):
+        cycle = self.free(self.now if at is None else at)
         event = self.add(cycle, kind, address, data)
         start = max(cycle, self.axi_free)
         self.axi_free = start + AXI_OP
@@ -129,6 +133,28 @@ class Timeline:
     def coefficient(self, target, tap, at=None):
         self.write(COEF_SELECT, (tap << 8) | target, at)
         return self.read(COEF_DATA, None if at is None else at + 2)
+
+    # memory self-test starts; test_end is the edge at which the latest test to start raises done
+    def pin_start(self, at=None, length=2):
+        cycle = self.free(self.now if at is None else at)
+        self.add(cycle, MBIST_START, 0, length)
+        self.test_begins(cycle + 1, cycle + 1)
+        if at is None:
+            self.now = cycle + 1
+        return cycle
+
+    def register_start(self, at=None):
+        event = self.write(MBIST_CONTROL, 1, at)
+        window = self.axi_windows[id(event)]
+        self.test_begins(window[0] + 1, window[1])
+        return event.cycle
+
+    def test_begins(self, first, last):
+        if self.test_end is None or first > self.test_end:
+            self.test_end = last + MBIST_DONE
+
+    def after_test(self, margin=20):
+        self.now = max(self.now, self.test_end + margin)
 
     def settle(self, margin=40):
         self.now = max(self.now, self.axi_free + margin)
@@ -152,6 +178,14 @@ class Timeline:
 class CheckedRun(Run):
     """Replay that also records what each compared read depends on, for the margin checks."""
 
+    def __init__(self, clusters, windows):
+        super().__init__(clusters)
+        self.windows = windows
+
+    def reach(self, number, event):
+        start, end = self.windows[id(event)]
+        return start + 1, end
+
     def observe(self, number, event):
         if not hasattr(self, "context"):
             self.context = {}
@@ -170,10 +204,42 @@ def check_margins(name, events, run, windows):
     def near(cycles, low, high):
         return any(low <= cycle <= high for cycle in cycles)
 
+    # A start takes effect at one edge of its window, done rises MBIST_DONE edges later and the block restarts a
+    # few edges after that, so nothing that the model times may come close to either end of a test.
+    ends = [cycle + model.LATENCY for cycle in accepted]
+    edges = [cycle + 1 for cycle in offers]
+    finished = [test for test in run.tests if test not in run.aborted]
+    held = [(last + 3, first + model.MBIST_DONE - 3) for first, last in finished]
+    for first, last in run.tests:
+        if near(edges, first - 2, last + 3):
+            problems.append(f"sample at the self-test start in {first}")
+        if near(ends, first - 3, last + 3):
+            problems.append(f"a symbol leaves at the self-test start in {first}")
+        for window in windows.values():
+            if first == last and window[0] <= last + 2 and window[1] >= first - 2:
+                problems.append(f"AXI transfer at the self-test start in {first}")
+        if any(event.kind == AXI_RESET and first - 5 <= event.cycle <= last + 5 for event in events):
+            problems.append(f"aresetn at the self-test start in {first}")
+    for first, last in finished:
+        low, high = first + model.MBIST_DONE, last + model.MBIST_DONE
+        if near(edges, low - 3, high + 10):
+            problems.append(f"sample at the self-test end in {low}")
+        if any(window[0] <= high + 3 and window[1] >= low - 3 for window in windows.values()):
+            problems.append(f"AXI transfer at the self-test end in {low}")
+        if any(event.kind in (RESET, AXI_RESET, MBIST_START) and low - 5 <= event.cycle <= high + 5 for event in events):
+            problems.append(f"reset or start at the self-test end in {low}")
+    for start in [event for event in events if event.kind == MBIST_START]:
+        for reset in [event for event in events if event.kind == RESET]:
+            if reset.cycle + 1 <= start.cycle + 1 <= reset.cycle + reset.data + 5:
+                problems.append(f"self-test start in {start.cycle} sampled in or just after a reset")
+    if run.equalizer.held_clamps:
+        problems.append("clamped offset write during a self-test")
+
     for number, event in enumerate(events):
         window = windows.get(id(event), (event.cycle, event.cycle))
         low, high = window[0] - 30, window[1] + 30
-        if event.kind == WRITE and event.address in DATAPATH_REGISTERS:
+        during_test = any(begin <= window[0] and window[1] <= finish for begin, finish in held)
+        if event.kind == WRITE and event.address in DATAPATH_REGISTERS and not during_test:
             if near(offers, window[0] - 30, window[1] + 60):
                 problems.append(f"datapath write at {event.cycle} too close to samples")
         if event.kind == WRITE and FB_OFFSET <= event.address < COEF_SELECT:
@@ -187,7 +253,6 @@ def check_margins(name, events, run, windows):
             release = event.cycle + event.data
             if near(offers, event.cycle - 3, event.cycle + 3) or near(offers, release - 2, release + 5):
                 problems.append(f"samples at the reset edges of {event.cycle}")
-            ends = [cycle + model.LATENCY for cycle in accepted]
             if near(ends, event.cycle - 3, event.cycle + 3):
                 problems.append(f"a symbol leaves at the reset of {event.cycle}")
         if event.kind != READ:
@@ -554,6 +619,168 @@ def case_resets(clusters):
     return timeline
 
 
+def case_mbist(clusters):
+    phase = (-1040) % SEGMENT
+    stream = Stream(88, COVERED_ECHOES, 9000, phase, field_segments=(2,), junk=True)
+    stream.flag(100, 2)
+    timeline = Timeline(stream)
+
+    for address in (MBIST_CONTROL, MBIST_STATUS, MBIST_FAILURE, MBIST_ADDRESS, MBIST_ADDRESS + 36):
+        timeline.read(address)
+    timeline.write(MU_FF, 0x18)
+    timeline.write(ERASE, 2)
+    timeline.write(MOVE_MIN, 0x090)
+    timeline.write(COEF_SELECT, 0x1012)
+    timeline.write(FB_OFFSET + 4, 700)
+    timeline.read(PENDING)
+    timeline.settle(100)
+
+    # first test by the pin in mid-stream, with two symbols in flight
+    timeline.samples(600)
+    timeline.extra(5, 0x0155)
+    timeline.samples(590)
+    timeline.extra(3, 0x02AA)
+    timeline.samples(10)
+    last = timeline.now - 11
+    start = timeline.pin_start(at=last + 5, length=3)
+    end = timeline.test_end
+
+    # The stream runs on through the test, with drops and a field sync, none of which may count.
+    count = (end - 30 - timeline.now) // 11
+    stream.flag(stream.position + 100, 2)
+    for block in range(count // 400):
+        timeline.samples(400)
+        timeline.extra(4, 0x0100)
+    timeline.samples(count % 400)
+
+    # The first failures so far read zero in every memory while the test runs through it.
+    during = [MBIST_STATUS, MBIST_FAILURE] + [MBIST_ADDRESS + 4 * m for m in range(MBIST_MEMORIES)]
+    during += [COEF_DATA, STATUS, PENDING, FB_OFFSET + 4]
+    for address in during:
+        timeline.read(address, at=start + 2000)
+    timeline.write(MU_FB, 0x0C, at=start + 2000)
+    timeline.write(FB_OFFSET, 900, at=start + 2000)
+    timeline.read(MU_FB, at=start + 2000)
+    timeline.read(PENDING, at=start + 2000)
+    timeline.pin_start(at=start + 12000, length=20)
+    timeline.register_start(at=start + 20000)
+    timeline.read(MBIST_STATUS, at=start + 20000)
+
+    channel_reset = timeline.free(start + 30000)
+    timeline.add(channel_reset, AXI_RESET, 0, 8)
+    for address in [MBIST_STATUS, MBIST_FAILURE, COEF_DATA] + [MBIST_ADDRESS + 4 * m for m in range(MBIST_MEMORIES)]:
+        timeline.read(address, at=channel_reset + 8)
+
+    # results and settings after the test, then the stream from a fresh start
+    timeline.now = end + 10
+    after = [MBIST_STATUS, MBIST_FAILURE] + [MBIST_ADDRESS + 4 * m for m in range(MBIST_MEMORIES)]
+    after += [MBIST_CONTROL, MU_FF, MU_FB, ERASE, MOVE_MIN, COEF_SELECT, PENDING, STATUS, DROPPED, SYNC_IGNORED,
+              FB_OFFSET, FB_OFFSET + 4]
+    for address in after:
+        timeline.read(address)
+    timeline.settle(100)
+    timeline.samples(1100)
+    timeline.idle(200)
+    timeline.read(COEF_DATA)
+    timeline.coefficient(1, 38)
+
+    # rst_n clears done
+    timeline.settle(100)
+    timeline.reset(RESET, 8)
+    timeline.read(MBIST_STATUS)
+    timeline.read(MU_FB)
+    timeline.end()
+    return timeline
+
+
+def case_mbist_move(clusters):
+    phase = (-1040) % SEGMENT
+    first_flag = 1040
+    second_flag = 9 * SEGMENT - phase
+    stream = Stream(66, COVERED_ECHOES, 24400, phase, field_segments=(2, 9))
+    timeline = Timeline(stream)
+
+    timeline.write(FB_OFFSET + 8, 1000)
+    timeline.read(PENDING)
+    timeline.settle(100)
+
+    # The capture froze after sample k_f + 4609, so the estimate is running when the test starts.
+    timeline.samples(first_flag + 4610)
+    timeline.idle(100)
+    timeline.read(STATUS)
+    timeline.read(PENDING)
+    start = timeline.register_start()
+    for address in (MBIST_STATUS, STATUS, PENDING, FB_OFFSET + 8):
+        timeline.read(address)
+    timeline.after_test(10)
+    for address in (MBIST_STATUS, STATUS, PENDING, FB_OFFSET + 8):
+        timeline.read(address)
+
+    # After the test the next field sync starts a new capture. Its commit point would move feedback
+    # cluster 1, and the test starts while the history refills that window, with cluster 2 still pending.
+    timeline.write(FB_OFFSET + 4, 1500)
+    timeline.write(FB_OFFSET + 8, 700)
+    timeline.read(PENDING)
+    timeline.settle(100)
+    epoch = stream.position
+    timeline.samples(second_flag + 300 - stream.position)
+    timeline.idle(40)
+    timeline.read(STATUS)
+    timeline.settle(100)
+    commit = second_flag - epoch + model.COMMIT_DISTANCE
+    timeline.samples(epoch + commit - stream.position)
+    last = timeline.now - 11
+    timeline.pin_start(at=last + 30)
+    timeline.now = last + 200
+    for address in (MBIST_STATUS, PENDING, STATUS, FB_OFFSET + 4, FB_OFFSET + 8):
+        timeline.read(address)
+    timeline.after_test(10)
+    for address in (MBIST_STATUS, MBIST_FAILURE, MBIST_ADDRESS + 16, MBIST_ADDRESS + 32, MOVES, PENDING, STATUS):
+        timeline.read(address)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+    timeline.settle(100)
+    timeline.samples(1100)
+    timeline.end()
+    return timeline
+
+
+# rst_n falls once in every cycle from the one after the start is sampled to the one after the first element
+ABORT_OFFSETS = range(1, 259)
+
+
+def case_mbist_abort(clusters):
+    phase = (-1040) % SEGMENT
+    stream = Stream(99, COVERED_ECHOES, 1900, phase)
+    timeline = Timeline(stream)
+
+    timeline.write(MU_FF, 0x20)
+    timeline.write(MOVE_MIN, 0x123)
+    timeline.settle(100)
+    timeline.samples(200)
+    timeline.idle(40)
+
+    # A pin still high at the release starts nothing. Two samples 5 cycles apart show that the datapath
+    # runs, since the second is counted as dropped only outside a test.
+    for offset in ABORT_OFFSETS:
+        start = timeline.pin_start(length=2 if offset % 2 else offset + 30)
+        reset = start + offset
+        timeline.add(reset, RESET, 0, 8)
+        release = reset + 8
+        timeline.read(MBIST_STATUS, at=release + 5)
+        timeline.now = release + 10
+        timeline.samples(2, 5)
+        timeline.read(DROPPED)
+        timeline.settle(60)
+
+    for address in (MBIST_STATUS, MU_FF, MOVE_MIN):
+        timeline.read(address)
+    timeline.settle(100)
+    timeline.samples(1100)
+    timeline.end()
+    return timeline
+
+
 CASES = [
     ("workload", case_workload),
     ("move", case_move),
@@ -562,6 +789,9 @@ CASES = [
     ("spacing", case_spacing),
     ("registers", case_registers),
     ("resets", case_resets),
+    ("mbist", case_mbist),
+    ("mbist_move", case_mbist_move),
+    ("mbist_abort", case_mbist_abort),
 ]
 
 
@@ -577,11 +807,11 @@ def statistics(symbols, first=0):
 def build(name, maker, clusters):
     timeline = maker(clusters)
     events = timeline.ordered()
-    run = CheckedRun(clusters).replay(events)
     windows = {}
     for event in events:
         if id(event) in timeline.axi_windows:
             windows[id(event)] = timeline.axi_windows[id(event)]
+    run = CheckedRun(clusters, windows).replay(events)
     good = check_margins(name, events, run, windows)
     for number, event in enumerate(events):
         if event.kind == READ:

@@ -8,6 +8,7 @@ module dfe_tb;
   localparam int MIN_RESET = 8;
   localparam longint WATCHDOG_RESET_MIN = 24000;
   localparam longint WATCHDOG_SWEEP = 40000;
+  localparam int CHAIN_GAP = 24;
 
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_WRITE = 1;
@@ -16,6 +17,7 @@ module dfe_tb;
   localparam int KIND_RESET = 4;
   localparam int KIND_CHANNEL_RESET = 5;
   localparam int KIND_END = 6;
+  localparam int KIND_MBIST_START = 7;
 
   localparam int CHECK_NONE = 0;
   localparam int CHECK_OKAY = 1;
@@ -38,6 +40,7 @@ module dfe_tb;
   localparam logic [11:0] PRE_OFFSET = 12'h080;
   localparam logic [11:0] COEF_SELECT = 12'h100;
   localparam logic [11:0] COEF_DATA = 12'h104;
+  localparam logic [11:0] MBIST_CONTROL = 12'h200;
 
   // registers that the reset tests set, with their reset and test values
   localparam int CHECKED = 7;
@@ -75,6 +78,10 @@ module dfe_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0]  s_axil_rresp;
   logic [9:0]  scan_out;
+  logic        mbist_start = 0;
+  logic        mbist_done;
+  logic        mbist_fail;
+  logic        mbist_holding;
 
   real         period_ns = 8.0;
   longint      cycle_now = START_CYCLE;
@@ -90,6 +97,8 @@ module dfe_tb;
   longint      reset_end = -5;
   longint      channel_reset_start = START_CYCLE - 1;
   longint      channel_reset_end = -5;
+  longint      pin_start = START_CYCLE - 1;
+  longint      pin_end = START_CYCLE - 1;
 
   // case
   logic [31:0] counts [2];
@@ -98,6 +107,8 @@ module dfe_tb;
   int          next_event = 0;
   longint      next_event_cycle = 0;
   longint      end_cycle = -1;
+  longint      case_base = 0;
+  int          register_start_tag = -1;
   int          clusters = 0;
 
   // own sample stream
@@ -141,7 +152,10 @@ module dfe_tb;
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        (10'd0),
-    .scan_out       (scan_out)
+    .scan_out       (scan_out),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
   );
 
   dfe_tb_axi_master u_axi (
@@ -151,6 +165,7 @@ module dfe_tb;
     .aresetn       (aresetn),
     .cycle         (cycle_now),
     .s_axis_tvalid (s_axis_tvalid),
+    .datapath_held (mbist_holding),
     .awvalid       (s_axil_awvalid),
     .awready       (s_axil_awready),
     .awaddr        (s_axil_awaddr),
@@ -178,7 +193,19 @@ module dfe_tb;
     .s_axis_tuser  (s_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tuser  (m_axis_tuser)
+    .m_axis_tuser  (m_axis_tuser),
+    .held          (mbist_holding)
+  );
+
+  dfe_tb_mbist_monitor u_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle_now),
+    .mbist_start   (mbist_start),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
+    .m_axis_tvalid (m_axis_tvalid),
+    .holding       (mbist_holding)
   );
 
   task automatic fail(input string message);
@@ -234,6 +261,14 @@ module dfe_tb;
 
     rst_n = !(cycle_now >= reset_start && cycle_now < reset_end);
     aresetn = !(cycle_now >= channel_reset_start && cycle_now < channel_reset_end);
+    mbist_start = cycle_now >= pin_start && cycle_now < pin_end;
+
+    if (register_start_tag >= 0 && u_axi.done[register_start_tag]) begin
+      if (u_axi.lost[register_start_tag])
+        fail("self-test start by MBIST_CONTROL lost");
+      u_mbist.register_answered(u_axi.response_cycle[register_start_tag]);
+      register_start_tag = -1;
+    end
   end
 
   task automatic apply_event(input logic [63:0] word);
@@ -250,8 +285,14 @@ module dfe_tb;
         s_axis_tdata = data[15:0];
         s_axis_tuser = data[17:16];
       end
-      KIND_WRITE:
+      KIND_WRITE: begin
         u_axi.push(1, address, data, 4'hF, 0, 0, CHECK_OKAY, tag);
+        if (address[11:2] == MBIST_CONTROL[11:2] && data[0]) begin
+          if (!u_mbist.running)
+            register_start_tag = tag;
+          u_mbist.register_start(cycle_now);
+        end
+      end
       KIND_READ:
         u_axi.push(0, address, data, 4'hF, 0, 0, CHECK_DATA, tag);
       KIND_READ_ANY:
@@ -266,6 +307,10 @@ module dfe_tb;
       end
       KIND_END:
         end_cycle = cycle_now + longint'(data);
+      KIND_MBIST_START: begin
+        pin_start = cycle_now;
+        pin_end = cycle_now + longint'(data);
+      end
       default:
         fail($sformatf("timeline event %0d has unknown kind %0d", next_event, kind));
     endcase
@@ -431,52 +476,88 @@ module dfe_tb;
       run_case();
     else if (test_name == "reset_min")
       run_reset_min();
+    else if (test_name == "reset_sweep")
+      run_reset_sweep(1, 1);
     else if (test_name == "reset_sweep_read")
-      run_reset_sweep(0);
+      run_reset_sweep(1, 0);
     else if (test_name == "reset_sweep_write")
-      run_reset_sweep(1);
+      run_reset_sweep(0, 1);
     else
-      fail("give +case=NAME or +test=reset_min, reset_sweep_read or reset_sweep_write");
+      fail("give +case=NAME[,NAME...] or +test=reset_min, reset_sweep, reset_sweep_read or reset_sweep_write");
   end
 
-  // replay of a reference-model case
+  // Replay of reference-model cases, given as a list with commas. Both resets separate one case from the next as
+  // at power-up, and the next case counts its cycles from case_base.
   task automatic run_case();
+    int from = 0;
+    int number = 0;
+    for (int index = 0; index <= case_name.len(); index++)
+      if (index == case_name.len() || case_name[index] == ",") begin
+        replay_case(case_name.substr(from, index - 1), number > 0);
+        from = index + 1;
+        number++;
+      end
+    finish_run(case_name == "workload");
+  endtask
+
+  task automatic replay_case(input string name, input bit chained);
     string folder;
     int file;
-    folder = {"tests/cases/", case_name, "/"};
+    longint event_cycle;
+    folder = {"tests/cases/", name, "/"};
     file = $fopen({folder, "count.hex"}, "r");
     if (file == 0) begin
       fail({"no case ", folder});
       return;
     end
     $fclose(file);
+
+    // both resets as at power-up, with case_base even so that aclk keeps its phase
+    if (chained) begin
+      wait_axi_idle();
+      case_base = cycle_now + CHAIN_GAP;
+      case_base += case_base % 2;
+      reset_start = case_base + START_CYCLE - 1;
+      reset_end = case_base - 5;
+      channel_reset_start = reset_start;
+      channel_reset_end = reset_end;
+    end
+
     $readmemh({folder, "count.hex"}, counts);
     event_count = int'(counts[0]);
     u_monitor.expected_count = int'(counts[1]);
+    u_monitor.matched = 0;
+    u_monitor.base = case_base;
     if (event_count < 1 || event_count > EVENTS || u_monitor.expected_count > u_monitor.SYMBOLS)
-      fail($sformatf("case %s has %0d events and %0d symbols", case_name, event_count, u_monitor.expected_count));
+      fail($sformatf("case %s has %0d events and %0d symbols", name, event_count, u_monitor.expected_count));
     $readmemh({folder, "timeline.hex"}, timeline, 0, event_count - 1);
     if (u_monitor.expected_count > 0)
       $readmemh({folder, "expected.hex"}, u_monitor.expected, 0, u_monitor.expected_count - 1);
 
-    next_event_cycle = 0;
+    event_cycle = case_base;
     for (int index = 0; index < event_count; index++) begin
       if (index > 0)
-        next_event_cycle += longint'(timeline[index][63:48]);
+        event_cycle += longint'(timeline[index][63:48]);
       if (int'(timeline[index][47:44]) == KIND_END)
-        watchdog_cycle = next_event_cycle + longint'(timeline[index][31:0]) + 200;
+        watchdog_cycle = event_cycle + longint'(timeline[index][31:0]) + 200;
     end
     if (int'(timeline[event_count - 1][47:44]) != KIND_END)
-      fail($sformatf("case %s does not end with an end event", case_name));
-    next_event_cycle = longint'(timeline[0][63:48]);
-    $display("case %s: %0d events, %0d symbols, %0d cycles", case_name, event_count, u_monitor.expected_count, watchdog_cycle - 200);
+      fail($sformatf("case %s does not end with an end event", name));
+    end_cycle = -1;
+    next_event = 0;
+    next_event_cycle = case_base + longint'(timeline[0][63:48]);
+    $display("case %s: %0d events, %0d symbols, %0d cycles%s", name, event_count, u_monitor.expected_count,
+             watchdog_cycle - 200 - case_base, chained ? $sformatf(", from cycle %0d", case_base) : "");
 
-    u_monitor.mode = u_monitor.MODE_CASE;
-    replaying = 1;
-    wait_cycle(-5);
-    u_monitor.checking = 1;
-    u_axi.checking = 1;
-    wait_cycle(0);
+    if (!chained) begin
+      u_monitor.mode = u_monitor.MODE_CASE;
+      replaying = 1;
+      wait_cycle(-5);
+      u_monitor.checking = 1;
+      u_axi.checking = 1;
+      u_mbist.checking = 1;
+    end
+    wait_cycle(case_base);
 
     while (end_cycle < 0 || cycle_now < end_cycle)
       @(negedge clk);
@@ -484,12 +565,14 @@ module dfe_tb;
       fail($sformatf("%0d of %0d symbols came out", u_monitor.matched, u_monitor.expected_count));
     if (!u_axi.idle())
       fail("AXI transfers still running at the end");
-    $display("%0d symbols, %0d AXI transfers, %0d cycles", u_monitor.matched, u_axi.finished, cycle_now);
-    finish_run(case_name == "workload");
+    $display("%0d symbols, %0d AXI transfers, %0d cycles", u_monitor.matched, u_axi.finished, cycle_now - case_base);
   endtask
 
   task automatic finish_run(input bit throughput);
     $display("%s", u_axi.coefficient_figures());
+    $display("%s", u_mbist.summary());
+    if (u_mbist.finished > 0)
+      $display("%s", u_mbist.figures());
     if (u_monitor.latency >= 0)
       $display("FIGURE latency_cycles %0d", u_monitor.latency);
     else
@@ -509,6 +592,7 @@ module dfe_tb;
     wait_cycle(START_CYCLE + MIN_RESET);
     u_monitor.checking = 1;
     u_axi.checking = 1;
+    u_mbist.checking = 1;
     wait_cycle(0);
     check_identity();
   endtask
@@ -635,18 +719,30 @@ module dfe_tb;
     finish_run(0);
   endtask
 
-  // A reset pulse at every clk cycle from the address handshake of one transfer until its response.
-  task automatic run_reset_sweep(input bit write);
+  // A reset pulse at every clk cycle from the address handshake of one transfer until its response, over a read,
+  // a write or a read and then a write.
+  task automatic run_reset_sweep(input bit read, input bit write);
+    start_own_test(WATCHDOG_SWEEP * (int'(read) + int'(write)));
+    stream_drops = 1;
+    next_regular = cycle_now + 3;
+    stream_on = 1;
+    if (read)
+      sweep_transfer(0);
+    if (write)
+      sweep_transfer(1);
+    stream_on = 0;
+    wait_cycles(40);
+    $display("%0d cycles", cycle_now);
+    finish_run(0);
+  endtask
+
+  task automatic sweep_transfer(input bit write);
     string transfer = write ? "write" : "read";
     int first_offset;
     int last_offset;
     int iterations;
     int kinds [3] = '{2, 1, 3};
-    start_own_test(WATCHDOG_SWEEP);
-    stream_drops = 1;
-    next_regular = cycle_now + 3;
-    stream_on = 1;
-
+    outcomes = '{0, 0, 0, 0};
     probe_transfer(write, first_offset, last_offset);
     $display("%s: address taken %0d, response taken %0d cycles after the request", transfer, first_offset, last_offset);
     first_offset -= 2;
@@ -655,7 +751,7 @@ module dfe_tb;
     iterations = 0;
     foreach (kinds[index]) begin
       if (kinds[index] == 1) begin
-        wait_symbols(30);
+        wait_symbols(u_monitor.matched + 30);
         $display("aresetn sweep done, %0d symbols, latency %0d", u_monitor.matched, u_monitor.latency);
       end
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -665,10 +761,6 @@ module dfe_tb;
     end
     $display("%0d resets swept over a %s, %0d cycles: %0d answered before the reset, %0d cut by rst_n, %0d lost, %0d taken after",
              iterations, transfer, cycle_now, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
-    stream_on = 0;
-    wait_cycles(40);
-    $display("%0d cycles", cycle_now);
-    finish_run(0);
   endtask
 
   task automatic probe_transfer(input bit write, output int first_offset, output int last_offset);

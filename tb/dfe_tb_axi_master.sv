@@ -8,6 +8,7 @@ module dfe_tb_axi_master (
   input  logic        aresetn,
   input  longint      cycle,
   input  logic        s_axis_tvalid,
+  input  logic        datapath_held,
 
   output logic        awvalid,
   input  logic        awready,
@@ -91,6 +92,9 @@ module dfe_tb_axi_master (
   int          coef_stream_first = -1;
   int          coef_stream_last = -1;
   int          coef_stream_slack = -1;
+  int          coef_held_count = 0;
+  int          coef_held_last = -1;
+  bit          held_at_handshake = 0;
 
   // an address taken at the first two aclk edges after rst_n falls still belongs to the cut transfer
   localparam int RESET_TAKE_CYCLES = 4;
@@ -265,6 +269,7 @@ module dfe_tb_axi_master (
       end else if (current >= 0) begin
         if (ar_handshake) begin
           address_done = 1;
+          held_at_handshake = datapath_held;
           address_cycle[current] = cycle;
           next_arvalid = 0;
           last_handshake_cycle = cycle;
@@ -293,10 +298,15 @@ module dfe_tb_axi_master (
     int limit;
     if (!response_seen) begin
       response_seen = 1;
-      if (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2]) begin
+      if (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2] && !held_at_handshake) begin
         check_coefficient_answer();
       end else begin
         limit = RESPONSE_LIMIT;
+        if (!op_write[current] && op_address[current][11:2] == COEF_DATA[11:2]) begin
+          coef_held_count++;
+          if ((cycle - last_handshake_cycle) / 2 > coef_held_last)
+            coef_held_last = int'((cycle - last_handshake_cycle) / 2);
+        end
         if (reset_fall_cycle == current_reset_mark && (cycle - last_handshake_cycle) / 2 > limit)
           fail($sformatf("response to 0x%03h came %0d aclk cycles after the last handshake, limit %0d",
                          op_address[current], (cycle - last_handshake_cycle) / 2, limit));
@@ -358,19 +368,23 @@ module dfe_tb_axi_master (
   function automatic string coefficient_figures();
     string idle;
     string streaming;
-    if (coef_idle_count + coef_stream_count == 0)
+    string held;
+    if (coef_idle_count + coef_stream_count + coef_held_count == 0)
       return "COEF_DATA answers: none";
     idle = coef_idle_count == 0 ? "" :
       $sformatf(", %0d to %0d aclk cycles (limit %0d)", coef_idle_first, coef_idle_last, COEF_IDLE_LIMIT);
     streaming = coef_stream_count == 0 ? "" : $sformatf(", %0d to %0d aclk cycles, %0d or more under the limit",
                                                        coef_stream_first, coef_stream_last, coef_stream_slack);
-    return $sformatf("COEF_DATA answers: %0d idle%s; %0d with samples%s", coef_idle_count, idle, coef_stream_count,
-                     streaming);
+    held = coef_held_count == 0 ? "" : $sformatf("; %0d during a self-test, %0d aclk cycles at most (limit %0d)",
+                                                 coef_held_count, coef_held_last, RESPONSE_LIMIT);
+    return $sformatf("COEF_DATA answers: %0d idle%s; %0d with samples%s%s", coef_idle_count, idle, coef_stream_count,
+                     streaming, held);
   endfunction
 
   // The acceptance rule of the interface: out of reset from the third edge after rst_n rises, 11 cycles apart.
+  // A self-test holds the datapath as rst_n does.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || datapath_held) begin
       edges_out_of_reset = 0;
       taken.delete();
       taken_pruned = 0;

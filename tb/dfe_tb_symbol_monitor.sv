@@ -9,7 +9,8 @@ module dfe_tb_symbol_monitor (
   input logic [1:0]  s_axis_tuser,
   input logic        m_axis_tvalid,
   input logic [15:0] m_axis_tdata,
-  input logic [1:0]  m_axis_tuser
+  input logic [1:0]  m_axis_tuser,
+  input logic        held
 );
 
   localparam int SYMBOLS = 262144;
@@ -26,9 +27,10 @@ module dfe_tb_symbol_monitor (
   int          mode = MODE_OFF;
   bit          checking = 0;
 
-  // expected symbols of a case
+  // expected symbols of a case, whose cycle 0 is bench cycle base
   logic [63:0] expected [SYMBOLS];
   int          expected_count = 0;
+  longint      base = 0;
 
   // predicted symbols: due edge and flags
   longint      due_edge [$];
@@ -90,7 +92,7 @@ module dfe_tb_symbol_monitor (
     if (matched >= expected_count)
       fail($sformatf("extra symbol 0x%04h/%b after the %0d expected", m_axis_tdata, m_axis_tuser, expected_count));
     word = expected[matched];
-    accept_edge = longint'(word[63:32]) + 1;
+    accept_edge = base + longint'(word[63:32]) + 1;
     if (m_axis_tdata !== word[15:0] || m_axis_tuser !== word[17:16])
       fail($sformatf("symbol %0d is 0x%04h/%b, expected 0x%04h/%b (sample accepted at edge %0d)",
                      matched, m_axis_tdata, m_axis_tuser, word[15:0], word[17:16], accept_edge));
@@ -155,6 +157,11 @@ module dfe_tb_symbol_monitor (
         held_data = m_axis_tdata;
         held_flags = m_axis_tuser;
       end else if (rst_n) begin
+        // the self-test holds the output register in reset as rst_n does
+        if (held && m_axis_tdata === 0 && m_axis_tuser === 0) begin
+          held_data = 0;
+          held_flags = 0;
+        end
         if (m_axis_tdata !== held_data || m_axis_tuser !== held_flags)
           fail($sformatf("output changed between symbols to 0x%04h/%b, held 0x%04h/%b",
                          m_axis_tdata, m_axis_tuser, held_data, held_flags));
@@ -164,8 +171,9 @@ module dfe_tb_symbol_monitor (
         held_flags = 0;
       end
 
-      if (mode == MODE_CASE && matched < expected_count && cycle > longint'(expected[matched][63:32]) + 1 + LATENCY + LATE)
-        fail($sformatf("symbol %0d missing: its sample was accepted at edge %0d", matched, expected[matched][63:32] + 1));
+      if (mode == MODE_CASE && matched < expected_count && cycle > base + longint'(expected[matched][63:32]) + 1 + LATENCY + LATE)
+        fail($sformatf("symbol %0d missing: its sample was accepted at edge %0d", matched,
+                       base + longint'(expected[matched][63:32]) + 1));
       if (mode == MODE_PREDICT && due_edge.size() > 0 && cycle > due_edge[0] + LATE)
         fail($sformatf("symbol %0d missing: due at edge %0d", matched, due_edge[0]));
     end
