@@ -295,7 +295,7 @@ check-route: route $(DESIGN_BUILD)/final.def
 # Bench cases on the routed netlist with back-annotated delays, at the slow corner unless a case is named
 # CASE:fast. The SDF does not depend on the layout targets, as scan-sim does not, so that a damaged copy of the
 # netlist is simulated as it is.
-NETLIST_CASES ?= move move_reset placement workload move:fast
+NETLIST_CASES ?= move move_reset placement workload move:fast mbist mbist:fast mbist_abort
 NETLIST_SIM := $(DESIGN_BUILD)/netlist_sim
 NETLIST_CORNERS = $(sort $(foreach case,$(NETLIST_CASES),$(or $(word 2,$(subst :, ,$(case))),slow)))
 
@@ -415,7 +415,7 @@ power-em: $(DESIGN_BUILD)/spef/final_slow.spef
 # Power, static drop and grid electromigration with all ten macros active in the memory self-test. The
 # sign-off's configuration is copied beside the build with the self-test's bench run and window as its power
 # workload; the grid check then runs on that activity.
-MBIST_RUN := test=mbist
+MBIST_RUN := case=mbist
 MBIST_CONFIG := build/signoff/dfe.mbist.toml
 MBIST_POWER := build/signoff/dfe.mbist
 
