@@ -442,7 +442,13 @@ progress is dropped. The register file and the AXI4-Lite slave keep
 working, and the settings (``CONTROL``, step sizes, ``ERASE``,
 ``MOVE_MIN``) and counters keep their values. When busy falls the
 datapath starts as after ``rst_n`` with those settings, so the latency
-stays 22 and no output depends on what the test left in a macro. The
+stays 22 and no output depends on what the test left in a macro. It
+leaves reset at the edge at which busy falls and ``mbist_done`` rises,
+and takes samples from the next edge on. ``m_axis_tdata`` and
+``m_axis_tuser`` hold their reset value, zero, while the test runs, and
+``STATUS[2]`` is kept. A start written to ``MBIST_CONTROL`` takes effect
+at the ``clk`` edge after the write reaches the register file, before
+its response. The
 hold is an AND of the synchronized ``rst_n`` with busy, which
 ``scan_mode`` overrides. It cannot glitch, because busy only changes while
 the synchronized ``rst_n`` is high, and is cleared only after it falls.
