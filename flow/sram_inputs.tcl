@@ -8,7 +8,14 @@ set ::clock_tree_built 1
 read_timing_setup
 set_propagated_clock [all_clocks]
 
-# Worst path to each group of functional input pins over the ten macros
+# Worst path to each group of functional input pins over the ten macros, from any start and from the
+# datapath alone, which leaves out the self-test's sequencers
+set datapath_starts {}
+foreach cell [all_registers -cells] {
+  if {![string match u_mbist.* [get_full_name $cell]]} {
+    lappend datapath_starts $cell
+  }
+}
 set report [open $::env(STAGE_OUTPUT) w]
 puts $report "corner $corner"
 foreach group {ADDR DIN BM MEN WEN REN} {
@@ -30,7 +37,9 @@ foreach group {ADDR DIN BM MEN WEN REN} {
   }
   set path [lindex $paths 0]
   set endpoint [get_full_name [$path pin]]
-  puts $report [format "%-5s %4d pins  worst setup slack %.3f ns  at %s" $group [llength $pins] \
-    [expr {[$path slack] * 1e9}] $endpoint]
+  set datapath_paths [find_timing_paths -from $datapath_starts -to $pins -path_delay max -group_path_count 1]
+  set datapath_slack [expr {[llength $datapath_paths] ? [format "%.3f ns" [expr {[[lindex $datapath_paths 0] slack] * 1e9}]] : "none"}]
+  puts $report [format "%-5s %4d pins  worst setup slack %.3f ns  at %s, from the datapath %s" $group \
+    [llength $pins] [expr {[$path slack] * 1e9}] $endpoint $datapath_slack]
 }
 close $report
