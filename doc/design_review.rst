@@ -169,10 +169,10 @@ kept below with the test or run that covers each.
      - high
      - A budget of about 0.03 mm2 with scan flip-flops, repair buffers
        and wrapper multiplexers; a two-port keeps one set of flags and
-       first-failure registers for its two ports. Synthesis gave 0.047
-       mm2 (scan twins counted), over the budget, so the outline is drawn
-       at 62.5% utilization, within 62.0 to 63.0%, and the die stays
-       under 4.8 mm2.
+       first-failure registers for its two ports. Synthesis gave 0.051
+       mm2 with scan twins counted, over the budget, so the outline is
+       drawn at 62.5% utilization, within 62.0 to 63.0%, and the die is
+       4.791 mm2.
      - the first synthesis and placement of the self-test, run 17
        (cells, area, die and utilization)
    * - R12
