@@ -98,7 +98,7 @@ Pins
 Every signal pin lies at the outline, on Metal3 on the west and east
 edges and on Metal4 on the north and south edges. Positions are the pin
 centres along the edge in um from the lower left corner of the
-2,747.04 x 1,727.46 um outline. Budgets are the input and output delays
+2,761.44 x 1,735.02 um outline. Budgets are the input and output delays
 that the block's constraints leave to the chip at the block's pin, after
 the edge of the clock named.
 
@@ -114,63 +114,75 @@ the edge of the clock named.
    * - ``s_axis_tdata[15:0]``, ``s_axis_tuser[1:0]``, ``s_axis_tvalid``
      - west
      - Metal3
-     - 852.2 to 897.5
+     - 856.0 to 901.3
      - input delay 3.2
      - ``clk``
    * - ``m_axis_tdata[15:0]``, ``m_axis_tuser[1:0]``, ``m_axis_tvalid``
      - east
      - Metal3
-     - 840.0 to 884.9
+     - 843.8 to 888.7
      - output delay 3.6
      - ``clk``
    * - ``s_axil_*`` inputs
      - north
      - Metal4
-     - 1,882.6 to 2,134.6
+     - 1,885.4 to 2,137.4
      - input delay 7.2
      - ``aclk``
    * - ``s_axil_*`` outputs
      - north
      - Metal4
-     - 1,911.4 to 2,122.6
+     - 1,914.2 to 2,125.4
      - output delay 8.0
      - ``aclk``
    * - ``clk``, ``aclk``
      - north
      - Metal4
-     - 2,147.0, 2,151.8
+     - 2,149.9, 2,154.7
      - 
      - 
    * - ``rst_n``, ``aresetn``
      - north
      - Metal4
-     - 2,156.6, 2,161.4
+     - 2,159.5, 2,164.3
      - asynchronous
      - 
    * - ``scan_in[9:0]``
      - west
      - Metal3
-     - 827.4 to 849.7
+     - 831.2 to 853.4
      - input delay 10.0 in shift
      - both
    * - ``scan_out[9:0]``
      - east
      - Metal3
-     - 96.6 to 1,630.9
+     - 97.0 to 1,638.0
      - output delay 10.0 in shift
      - both
    * - ``scan_en``
      - south
      - Metal4
-     - 2,689.0
+     - 2,699.0
      - input delay 10.0 in shift, low in func
      - ``clk``
    * - ``scan_mode``
      - south
      - Metal4
-     - 2,693.8
+     - 2,703.8
      - static in each mode
      - 
+   * - ``mbist_start``
+     - south
+     - Metal4
+     - 2,708.6
+     - input delay 4.0 in func, 10.0 in shift
+     - ``clk``
+   * - ``mbist_done``, ``mbist_fail``
+     - east
+     - Metal3
+     - 1,643.0, 1,645.6
+     - output delay 4.0 in func, 10.0 in shift
+     - ``clk``
 
 The block's own inputs are driven in its constraints by ``sg13g2_buf_4``
 and its outputs load 20 fF, so the chip should drive and load the pins no

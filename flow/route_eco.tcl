@@ -1,4 +1,4 @@
-# Setup of the routed design at the crosstalk bound with the fill, repaired by stronger drivers
+# Setup of the routed design at the crosstalk bound with the fill, repaired by stronger drivers, and hold
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fill_common.tcl]
@@ -119,6 +119,17 @@ for {set round 1} {$round <= 40} {incr round} {
     $old_master $new_master $best_delay $slack [worst_setup]]
 }
 puts "stronger drivers: [llength $resized]"
+
+# Hold at the bound
+# Route repair pads hold at the crosstalk bound on the wires without fill. With the fill on the late
+# side, which delays the capturing clock, hold missed by up to 0.04 ns, and an SRAM data input reached
+# by a long wire missed by 10 ps even on the delivered wires after the last routing. So hold is
+# repaired once more here, where early arrivals read no fill and no coupling and late ones the fill.
+repair_timing -hold -hold_margin 0.01
+foreach report {{report_worst_slack -max} {report_worst_slack -min}} {
+  sta::with_output_to_variable text $report
+  puts "after repair at the bound with the fill: [string trim $text]"
+}
 
 # Cells and wires again
 detailed_placement

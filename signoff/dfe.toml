@@ -40,6 +40,14 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 
+# The memory self-test's start and results are clk ports of the production tester or the chip's test
+# controller, with half a period each way (the interface, Memory self-test)
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # The project's own checks, each seen to fail on a damaged input
 [[fault]]
 name = "pin_on_wrong_edge"
