@@ -51,12 +51,6 @@ proc stronger_master {inst} {
   return ""
 }
 
-# Repair
-# The repairer leaves a weak driver of a long net in place when the bound with the fill, which it
-# never sees, is what makes the path miss. Each round takes the worst path at the slow corner and
-# gives its slowest stage whose cell has a stronger drive that drive, and keeps it only when the
-# path gains.
-set margin 0.03
 set registers [dict create]
 foreach cell [all_registers] {
   dict set registers [get_full_name $cell] 1
@@ -65,6 +59,24 @@ set tried [dict create]
 set resized {}
 remove_fillers
 global_route -start_incremental
+
+# Hold at the bound
+# Route repair pads hold at the crosstalk bound on the wires without fill. With the fill on the late
+# side, which delays the capturing clock, hold missed by up to 0.04 ns, and an SRAM data input reached
+# by a long wire missed by 10 ps even on the delivered wires after the last routing. So hold is
+# repaired once more here, where early arrivals read no fill and no coupling and late ones the fill.
+repair_timing -hold -hold_margin 0.01
+foreach report {{report_worst_slack -max} {report_worst_slack -min}} {
+  sta::with_output_to_variable text $report
+  puts "after hold repair at the bound with the fill: [string trim $text]"
+}
+
+# Repair
+# The repairer leaves a weak driver of a long net in place when the bound with the fill, which it
+# never sees, is what makes the path miss. Each round takes the worst path at the slow corner and
+# gives its slowest stage whose cell has a stronger drive that drive, and keeps it only when the
+# path gains. The last routing moved the bound by up to 0.05 ns, hence a margin of 0.06 ns.
+set margin 0.06
 set_mode slow
 for {set round 1} {$round <= 40} {incr round} {
   set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $margin]
@@ -119,17 +131,6 @@ for {set round 1} {$round <= 40} {incr round} {
     $old_master $new_master $best_delay $slack [worst_setup]]
 }
 puts "stronger drivers: [llength $resized]"
-
-# Hold at the bound
-# Route repair pads hold at the crosstalk bound on the wires without fill. With the fill on the late
-# side, which delays the capturing clock, hold missed by up to 0.04 ns, and an SRAM data input reached
-# by a long wire missed by 10 ps even on the delivered wires after the last routing. So hold is
-# repaired once more here, where early arrivals read no fill and no coupling and late ones the fill.
-repair_timing -hold -hold_margin 0.01
-foreach report {{report_worst_slack -max} {report_worst_slack -min}} {
-  sta::with_output_to_variable text $report
-  puts "after repair at the bound with the fill: [string trim $text]"
-}
 
 # Cells and wires again
 detailed_placement
