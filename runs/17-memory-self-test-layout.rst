@@ -29,10 +29,10 @@ The self-test came out larger than the plan's budget of about 0.03 mm2
      - 1,719,360 (+51,302)
    * - placed cells without fill and diodes, routed
      - 106,180
-     - 110,671
+     - 111,064
    * - hold buffers
      - 1,727
-     - 2,638
+     - 3,031
    * - sign-off cell area (mm2)
      - 1.842
      - 1.903
@@ -54,8 +54,7 @@ their next-state logic the rest. Trimming the mask and port B data
 multiplexers, which the test alone drives, changed the synthesized area
 by less than synthesis varies from run to run. So the outline is drawn at
 62.5%, within the 62.0 to 63.0% that the plan allows, and the die stays
-at 4.791 mm2. The hold buffers grew by 911 at the crosstalk bound
-(hold -0.04 ns there before repair). The wire grew by 0.8 m, mostly the
+at 4.791 mm2. The hold buffers grew by 1,304, at the crosstalk bound (below). The wire grew by 0.8 m, mostly the
 test buses from the centre to the ten macros.
 
 Collars and pins
@@ -134,13 +133,50 @@ trunk stage leaves three of 605 trunk nets off the rule, 3.1 um (Release
     listed as clock_trunk_layers: 3 trunk nets with 7 pieces (3.1 um of wire) off Metal4 and Metal5
       or under the rule's width, farther than 2.0 um from a pin (2 nets and 0.9 um beyond 5.0 um)
 
-The repair stage at the crosstalk bound upsized one gate (``nor2b_1`` to
-``nor2b_2``, -0.006 to +0.043 ns). ``make check-em`` passes with the
+The first complete layout then failed ``make check-crosstalk`` twice.
+On the delivered parasitics, hold at fast missed the bound by 0.0098 ns
+at ``u_delay.u_d1.u_macro/A_DIN[30]``, and with the fill on the late side
+by up to 0.04 ns, because the fill delays the capturing clock and route
+repair pads hold on wires without fill. The ECO stage now repairs hold
+at the bound with the fill (margin 0.01 ns, 393 hold buffers) before its
+setup rounds. Setup at that bound then missed by 0.0104 ns from
+``u_mbist.u_delay.count[1]`` to D1's ``A_DIN[19]``: the setup rounds had
+stopped at +0.04 ns in the ECO's own session, and the last routing took
+0.05 ns of that. The rounds now go on to a margin of 0.06 ns (five
+stronger drivers). ``make check-crosstalk`` on the final layout, slack in
+ns at the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup, slow
+     - hold, fast (func)
+     - hold, fast (shift)
+   * - delivered, couplings twice late and none early
+     - +0.1968
+     - +0.0686
+     - +0.0561
+   * - fill grounded on both sides
+     - +0.1282
+     - +0.0729
+     - +0.0669
+   * - fill late, none early
+     - +0.0632
+     - +0.0540
+     - +0.0213
+
+The hold buffers of the route stages are 3,031 (2,638 and 393), against
+1,727 in Release 1.2, and the routed cells 111,064. ``make check-em`` passes with the
 worst ratio 0.885 on a clock trunk's Metal1 pin wire
 (``clknet_1_0__f_clk``), against 0.46 in Release 1.2.
 
 Recorded figures
 ----------------
+
+They were recorded on the layout before the last change of the ECO stage
+(393 hold buffers and five stronger drivers later), so the record check
+of the release run compares its figures with these.
 
 ::
 
