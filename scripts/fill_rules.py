@@ -10,13 +10,15 @@ from pathlib import Path
 # Space from fill to the layer's own metal, um
 # Fill is floating metal beside the signal wires, so each layer keeps the largest space at which its
 # global density stays above 36 % and every 800 um window above 28 %. Metal2 and Metal3 carry most
-# of the short wiring on a 0.48 um pitch and reach that only close to the kit's minimum.
+# of the short wiring on a 0.48 um pitch and reach that only close to the kit's minimum. The memory
+# self-test's buses added wires on Metal3 to Metal5 across the die, and at the spaces of Release 1.2
+# (0.6, 1.3 and 1.3 um) Metal5 fell to 34.7 %, under the kit's 35 %, and Metal3 to 35.4 %.
 SIGNAL_SPACE = {
     "Metal1": 1.0,
     "Metal2": 0.5,
-    "Metal3": 0.6,
-    "Metal4": 1.3,
-    "Metal5": 1.3,
+    "Metal3": 0.5,
+    "Metal4": 1.1,
+    "Metal5": 1.0,
     "TopMetal1": 7.0,
 }
 
