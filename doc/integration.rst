@@ -262,6 +262,31 @@ figure, which is the largest at both corners, because the sign-off's
 figure holds at the nominal supply alone. That is under 0.9 mV, so nearly
 all of the 2% is still the chip's.
 
+The memory self-test runs all ten macros in every cycle, and the block
+then draws more than at the sustained workload. ``make power-mbist``
+takes the sign-off's power and static drop with the activity of the
+bench's fault-free test (``+case=mbist``, from its start to
+``mbist_done``) and solves the grid at both corners with it. On the
+self-test layout of run 17 (DEF ``9b41faa2921b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power at 1.2 V
+     - drop ``VDD``, ``VSS`` (sign-off)
+     - drop ``VDD``, ``VSS`` (layout tool, fast)
+     - grid electromigration, worst ratio
+   * - self-test
+     - 147.4 mW
+     - 0.048%, 0.090%
+     - 0.075%, 0.098%
+     - 0.38 (Metal1 rail, fast)
+
+The chip's grid must carry the self-test's 147 mW for 0.44 ms at a time,
+about 41% more than the sustained workload, and should plan the block's
+drop at 0.1% on each rail, the worst figure above.
+
 Keep-outs
 ---------
 
@@ -280,7 +305,7 @@ layout tool with squares of 1 to 5 um (5 and 10 um on TopMetal1), with
 spacings taken from the kit's rules at build time. Activ and GatPoly are
 filled by the kit's own filler. The fill keeps its distance from every
 wire, pin and SRAM outline and from the block's edge (1.0 um on Metal1,
-0.5 on Metal2, 0.6 on Metal3, 1.3 on Metal4 and Metal5, 7 um on
+0.5 on Metal2 and Metal3, 1.1 on Metal4, 1.0 on Metal5, 7 um on
 TopMetal1). TopMetal2 carries nothing of the block.
 
 The chip must lay none of its own fill inside the block's outline on
@@ -293,7 +318,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(run 15):
+(run 19, commit 748f0fc):
 
 .. list-table::
    :header-rows: 1
@@ -301,28 +326,28 @@ The density rules of every other layer pass on the block's GDS alone
    * - layer
      - global density
    * - Activ
-     - 35.47%
+     - 35.57%
    * - GatPoly
-     - 22.15%
+     - 21.94%
    * - Metal1
      - 37.14%
    * - Metal2
-     - 37.23%
+     - 36.56%
    * - Metal3
-     - 36.52%
+     - 37.74%
    * - Metal4
-     - 38.54%
+     - 38.67%
    * - Metal5
-     - 37.31%
+     - 37.94%
    * - TopMetal1
-     - 34.21%
+     - 34.42%
 
 The delivered SPEF holds no fill, as the sign-off's extraction does not.
 The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
-is 2.419 to 2.868 ns (skew 0.448 ns), 0.164 ns later than without fill,
-and at fast 0.988 to 1.207 ns (skew 0.219 ns), 0.061 to 0.065 ns later
-(run 14). A chip that balances its clock to the block's insertion should
+is 1.784 to 2.186 ns (skew 0.402 ns), up to 0.119 ns later than without
+fill, and at fast 0.782 to 0.983 ns (skew 0.200 ns), up to 0.055 ns later
+(run 19). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -332,7 +357,8 @@ The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
 of parasitics. Setup is at slow and hold at fast, in the functional mode
-(scan shift has more margin in every case), run 14:
+(scan shift has more margin except in the last row, where its hold is
++0.017 ns), on the self-test layout (run 19):
 
 .. list-table::
    :header-rows: 1
@@ -341,23 +367,22 @@ of parasitics. Setup is at slow and hold at fast, in the functional mode
      - setup
      - hold
    * - delivered SPEF, nominal
-     - +0.283 ns
-     - +0.078 ns
+     - +0.214 ns
+     - +0.079 ns
    * - delivered SPEF, at the bound
-     - +0.276 ns
-     - +0.067 ns
-   * - fill grounded on both sides, at the bound
-     - +0.181 ns
+     - +0.197 ns
      - +0.069 ns
+   * - fill grounded on both sides, at the bound
+     - +0.100 ns
+     - +0.073 ns
    * - late side with the fill grounded, early side without, at the bound
-     - +0.163 ns
-     - +0.038 ns
+     - +0.052 ns
+     - +0.051 ns
 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
 0.00015 fF/um to their neighbours, against 0.039 fF/um on
-signal nets. At the bound on the delivered SPEF, no ``clk`` sink
-arrives more than 9 ps later and its skew grows by 5 ps. Paths through the
+signal nets (Release 1.2, run 14). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -365,10 +390,11 @@ neighbours.
 Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
-clock wire is at 0.46 of its limit (a clock trunk's Metal1 pin wire,
-run 14). On the supply grid the worst is a ``VSS`` rail on Metal1 at
+clock wire is at 0.89 of its limit (a clock trunk's Metal1 pin wire,
+``clknet_1_0__f_clk``, on the self-test layout; 0.46 in Release 1.2). On the supply grid the worst is a ``VSS`` rail on Metal1 at
 0.22 of its limit and the worst via at 0.13, both at fast (``make
-power-em`` with the LEF's resistances, on the same layout). The TopVia2
+power-em`` with the LEF's resistances, Release 1.2 layout), and 0.38 on
+a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
 Test
@@ -393,20 +419,22 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
    * - chains
      - flops each
      - lockup latches
-   * - 0 to 6
-     - 1,590
+   * - 0 to 3
+     - 1,623
      - none
-   * - 7 and 8
-     - 1,589
+   * - 4 to 6
+     - 1,622
      - none
-   * - 9
-     - 1,589
-     - one (``scan_lockup_9_101``), where the chain passes from the
-       ``aclk`` flops to the ``clk`` flops
+   * - 7, 8 and 9
+     - 1,622
+     - one each (``scan_lockup_7_3``, ``scan_lockup_8_17``,
+       ``scan_lockup_9_81``), where the chain passes from the ``aclk``
+       flops to the ``clk`` flops
 
-The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
-shifts a pattern through all ten chains of the routed netlist in 3,244
-cycles (release runs 12 and 14). No ATPG patterns are delivered.
+Each lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
+shifts a pattern through all ten chains of the routed netlist in 3,310
+cycles (Release 1.3, run 18). The self-test's 300 flip-flops are in the
+chains. No ATPG patterns are delivered.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
