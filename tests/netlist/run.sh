@@ -11,7 +11,7 @@ shift 3
 cases=("$@")
 simulation=${TIMED_SIMULATION:?TIMED_SIMULATION is not set}
 jobs=${NETLIST_JOBS:-4}
-bench=(tb/dfe_tb_axi_master.sv tb/dfe_tb_symbol_monitor.sv tb/dfe_tb.sv tests/netlist/reset_trace.sv)
+bench=(tb/dfe_tb_axi_master.sv tb/dfe_tb_symbol_monitor.sv tb/dfe_tb_mbist_monitor.sv tb/dfe_tb.sv tests/netlist/reset_trace.sv)
 latency=22
 
 if [ ${#cases[@]} -eq 0 ]; then
