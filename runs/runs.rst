@@ -202,3 +202,39 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 0 (862 rules)
      - 
+   * - :doc:`17 <17-memory-self-test-layout>`
+     - a05ba4b
+     - the memory self-test synthesized and laid out to the filled GDS;
+       figures recorded with ``--record``
+     - 3
+     - 89,111 synthesized, 111,064 routed (without fill)
+     - +0.213 (sign-off, recorded)
+     - 0.00
+     - +0.065 (sign-off, fast, recorded)
+     - none short of tracks
+     - 0 router violations
+     - 1.90
+   * - :doc:`18 <18-self-test-release-bars>`
+     - 59af19b
+     - fresh clone, ``make signoff`` under ``--release``; SIGNOFF FAIL on
+       faults, ``reset-sim`` and ``netlist-sim`` failed; no release
+     - 3
+     - 111,074 (routed, without fill)
+     - +0.213 (sign-off)
+     - 0.00
+     - +0.076 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`19 <19-density>`
+     - 748f0fc
+     - the kit's density rules on run 18's GDS (Metal5 34.7%) and on the
+       GDS with the new fill spaces (every block layer passes)
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
