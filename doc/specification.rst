@@ -537,6 +537,8 @@ Scan and clock gates
 Flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by placement into ten chains, balanced to within one flip-flop,
 from ``scan_in[9:0]`` on the west edge to ``scan_out[9:0]`` on the east.
+Each chain ends on a flip-flop that a reset clears, because the last
+flip-flop also drives its scan output in functional mode.
 ``scan_mode`` holds the synchronized resets inactive. Every clock gate is
 ``sg13g2_slgcp_1`` behind one wrapper, with its test enable on
 ``scan_en``: one per coefficient bank (the six coefficients that a

@@ -73,6 +73,38 @@ proc clock_root {iterm} {
   error "scan stitch: no clock port behind [[$iterm getInst] getName]"
 }
 
+# A flop whose reset pin comes from a reset, not from a tie cell, and that is no synchronizer's first stage
+proc ends_chain {inst} {
+  if {[string match $::sync_first_stage [$inst getName]]} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$reset getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
 # Scan flops and their clocks
 set flops {}
 set domains [dict create]
@@ -121,17 +153,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # A synchronizer's first stage never ends a chain
-  if {[string match $sync_first_stage [[lindex $order end 0] getName]]} {
+  # A chain ends on a flop that a reset clears and that is no synchronizer's first stage. The last flop
+  # drives its scan output in functional mode too, and one without a reset left the port unknown after
+  # rst_n in the four-state reset run.
+  if {![ends_chain [lindex $order end 0]]} {
     for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
       set flop [lindex $order $index]
-      if {[lindex $flop 1] eq [lindex $order end 1] && ![string match $sync_first_stage [[lindex $flop 0] getName]]} {
+      if {[lindex $flop 1] eq [lindex $order end 1] && [ends_chain [lindex $flop 0]]} {
         set order [concat [lreplace $order $index $index] [list $flop]]
         break
       }
     }
-    if {[string match $sync_first_stage [[lindex $order end 0] getName]]} {
-      error "scan stitch: chain $chain can only end on a synchronizer"
+    if {![ends_chain [lindex $order end 0]]} {
+      error "scan stitch: chain $chain has no flop with a reset to end on"
     }
   }
 
