@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -35,7 +36,7 @@ MUTANTS = {
     "95": {
         "module": "dfe_history",
         "source": "rtl/dfe_history.sv",
-        "line": 376,
+        "line": 372,
         "change": "reset",
         "register": "refill_stage_valid",
         "element": "refill_stage_valid[0]",
@@ -58,15 +59,34 @@ def yosys(script, log):
         fail(f"yosys stopped, see {log}")
 
 
+def kit_macro_liberty(wrapper):
+    """The typical Liberty view of the kit macro inside a wrapper, whose name it carries."""
+    macro = {"dfe_sram_2p_512x16": "RM_IHPSG13_2P_512x16_c2_bm_bist"}.get(wrapper)
+    if macro is None:
+        fail(f"no kit macro known for {wrapper}")
+    path = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib",
+                f"{macro}_typ_1p20V_25C.lib")
+    if not path.is_file():
+        fail(f"{path} is missing")
+    return path
+
+
 def read_commands(mutant, root):
     commands = []
+    sources = f"{root}/{mutant['source']}"
     if "macro" in mutant:
-        commands.append(f"read_verilog -sv -lib {root}/rtl/{mutant['macro']}.sv")
-    commands.append(f"read_slang {root}/{mutant['source']} --top {mutant['module']} -G CLUSTERS={CLUSTERS}")
+        # The wrapper is read with its kit macro as a Liberty cell and then made a black box: the older
+        # Verilog frontend cannot read the wrapper's constant arrays.
+        commands.append(f"read_liberty -lib {kit_macro_liberty(mutant['macro'])}")
+        sources = f"{root}/rtl/{mutant['macro']}.sv {sources}"
+    commands.append(f"read_slang {sources} --top {mutant['module']} -G CLUSTERS={CLUSTERS} --keep-hierarchy")
+    if "macro" in mutant:
+        # One copy of the wrapper each instance, named after it
+        commands.append(f"blackbox {mutant['macro']}*")
     commands += [f"hierarchy -top {mutant['module']}", "proc", "opt_clean"]
     if "macro" in mutant:
         # The macros are cut out, so that the miter drives their read data and compares their inputs.
-        commands.append(f"expose -evert -sep _ {mutant['module']}/t:{mutant['macro']}")
+        commands.append(f"expose -evert -sep _ {mutant['module']}/t:{mutant['macro']}*")
     return commands
 
 

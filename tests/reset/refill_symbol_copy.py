@@ -2,6 +2,7 @@
 """dfe_history as Yosys reads it, with refill_symbol cut open, and the comparisons of the refill_symbol miter."""
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -9,6 +10,10 @@ from pathlib import Path
 
 CLUSTERS = 3
 MACRO = "dfe_sram_2p_512x16"
+# The wrapper is read with its kit macro as a Liberty cell and then made a black box, because the older
+# Verilog frontend cannot read the wrapper's constant arrays.
+MACRO_LIBERTY = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib",
+                     "RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib")
 REGISTER = "refill_symbol"
 
 
@@ -28,10 +33,12 @@ def main():
     # leaves the register's output as the port refill_symbol and what the module reads of it as the input
     # refill_symbol_i, its own hold path included.
     script = "; ".join([
-        f"read_verilog -sv -lib {root}/rtl/{MACRO}.sv",
-        f"read_slang {root}/rtl/dfe_history.sv --top dfe_history -G CLUSTERS={CLUSTERS}",
+        f"read_liberty -lib {MACRO_LIBERTY}",
+        f"read_slang {root}/rtl/{MACRO}.sv {root}/rtl/dfe_history.sv --top dfe_history -G CLUSTERS={CLUSTERS}"
+        " --keep-hierarchy",
+        f"blackbox {MACRO}*",
         "hierarchy -top dfe_history", "proc", "opt_clean",
-        f"expose -evert -sep _ dfe_history/t:{MACRO}",
+        f"expose -evert -sep _ dfe_history/t:{MACRO}*",
         f"expose -cut -sep _ dfe_history/w:{REGISTER}",
         "rename dfe_history dfe_history_cut",
         f"write_json {out}/cut.json",
