@@ -79,3 +79,28 @@ The two failures and their fixes:
 
 Both fixes and the new fill of run 19 need another whole run; the
 Release 1.3 run has not been made.
+
+After the fixes
+---------------
+
+The layout was rebuilt in ``build/dfe`` from the scan stitch on, with the
+chain ends of commit 32e121d and the fill of run 19 (DEF
+``563f77da475e``). Every chain now ends on a flip-flop with a reset
+(chain 3 on ``u_slicer.m_axis_tvalid``, the others on stored
+coefficients), and:
+
+- ``make reset-sim`` passes on the RTL and on the routed netlist: 26,648
+  clock edges, no unknown control or scan output after reset;
+- ``make scan-sim`` shifts through all ten chains in 3,310 cycles;
+- ``make check-crosstalk``, ``make check-floorplan`` and ``make
+  check-route`` pass (the trunk row now reads three nets and 2.0 um);
+- ``make netlist-sim NETLIST_CASES="workload mbist:fast"`` passes in
+  7.4 minutes: ``workload`` at slow with every symbol equal and latency
+  22, 112 timing-check violations, all at power-on in four classes (one
+  new: setup at a clock gate's ``GATE`` pin), none after the
+  synchronized release; ``mbist`` at fast with the fast corner's minimum
+  delays, the self-test and 250 symbols after it, no violation.
+
+The other timed cases (``move``, ``move_reset``, ``placement``,
+``move:fast``, ``mbist`` at slow and ``mbist_abort``), the whole sign-off
+and the hand-off views have not run on this layout.
