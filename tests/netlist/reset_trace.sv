@@ -14,6 +14,8 @@ module dfe_tb_reset_trace;
   wire clk_axi_seen = dfe_tb.dut.\u_clocking.u_clk_axi.q ;
   wire aclk_datapath_seen = dfe_tb.dut.\u_clocking.u_aclk_datapath.q ;
   wire aclk_axi_seen = dfe_tb.dut.\u_clocking.u_aclk_axi.q ;
+  // The memory self-test holds the datapath in reset while it is busy
+  wire mbist_busy = dfe_tb.dut.\u_mbist.busy ;
 
   bit open = 1;
   time open_until = SETTLE;
@@ -38,6 +40,7 @@ module dfe_tb_reset_trace;
   always @(clk_axi_seen) report("clk_axi_seen", clk_axi_seen);
   always @(aclk_datapath_seen) report("aclk_datapath_seen", aclk_datapath_seen);
   always @(aclk_axi_seen) report("aclk_axi_seen", aclk_axi_seen);
+  always @(mbist_busy) report("mbist_busy", mbist_busy);
 
   always @(negedge dfe_tb.clk)
     if (open && $time > open_until) begin

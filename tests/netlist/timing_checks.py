@@ -23,7 +23,16 @@ RELEASES = {
     ("aresetn", "clk"): [("clk_axi_seen", "0")],
     ("aresetn", "aclk"): [("aclk_rst_n", "1"), ("aclk_axi_seen", "0")],
 }
-TRACED = {"rst_n", "aresetn", "closed"} | {name for releases in RELEASES.values() for name, _ in releases}
+TRACED = {"rst_n", "aresetn", "closed", "mbist_busy"} | {name for releases in RELEASES.values() for name, _ in releases}
+
+# The memory self-test holds the datapath's registers in reset while it is busy, through their asynchronous resets,
+# as rst_n would (block implementation specification, Memory self-test). Registers without a reset that the held ones
+# feed may then miss setup at the first clk edge after the hold begins, as they do after an rst_n assertion. That
+# edge alone is a window, and only for the datapath's own cells that are not SRAMs: the test runs the SRAMs and
+# their read data registers from the next edge on, and the hold's release is a synchronous one that must be clean.
+HOLD_MODULES = ("u_input.", "u_delay.", "u_ffe.", "u_history.", "u_feedback.", "u_slicer.", "u_estimator.",
+                "u_placement.")
+HOLD_EDGE_PS = PERIOD_PS + 1_000
 
 # Cells that pass a clock on: output and input pin
 CLOCK_STAGES = {"sg13g2_buf_": ("X", "A"), "sg13g2_inv_": ("Y", "A"), "sg13g2_dlygate": ("X", "A"),
@@ -221,6 +230,25 @@ def windows_of(pulses, events, problems):
     return windows
 
 
+def hold_windows(events):
+    """The first clk edge after each start of the self-test's hold: (domain, start, rise, end, reset, modules)."""
+    windows = []
+    busy = "0"
+    for name, value, time in events:
+        if name != "mbist_busy":
+            continue
+        if value == "1" and busy != "1":
+            windows.append(("clk", time, time + HOLD_EDGE_PS, time + HOLD_EDGE_PS, "self-test", HOLD_MODULES))
+        busy = value
+    return windows
+
+
+def applies(window, name, cell):
+    """Whether a window covers an instance: every one of its domain, or only the listed modules' cells."""
+    modules = window[5] if len(window) > 5 else None
+    return modules is None or (name.startswith(modules) and not cell.startswith("RM_IHPSG13_"))
+
+
 def read_run(log, problems):
     """Reset trace, annotation counts and violation rows of one simulation, with any problem found in them."""
     report = log.with_suffix(".violations")
@@ -327,7 +355,7 @@ def main():
     for port in pulses:
         if pulses[port] != expected[port]:
             problems.append(f"{port} pulses in the trace {pulses[port]} differ from the case's {expected[port]}")
-    windows = windows_of(pulses, run["events"], problems)
+    windows = windows_of(pulses, run["events"], problems) + hold_windows(run["events"])
 
     # Netlist and SDF of the instances named
     instances = read_netlist(arguments.netlist)
@@ -368,11 +396,19 @@ def main():
         domains = {source(instances[name][1].get(clock_pin, "")) for clock_pin in clock_pins}
         domain = domains.pop() if len(domains) == 1 else None
 
-        holding = [window for window in windows if window[0] == domain and window[1] <= time < window[3]]
-        if not holding and not any(window[1] <= time < window[3] for window in windows):
+        holding = [window for window in windows
+                   if window[0] == domain and window[1] <= time < window[3] and applies(window, name, cell)]
+        if not holding and not any(window[1] <= time < window[3] and applies(window, name, cell)
+                                   for window in windows):
             after.append(f"{where}, pin {pin or '?'}, {domain or '?'} domain, t_ref {reference} t_event {event} "
                          f"limit {limit} short by {short}")
             continue
+        if pin is None and holding and domain is not None and seen and len(seen) > repeats[row] \
+                and not cell.startswith("RM_IHPSG13_"):
+            # The trace shows more of the candidate pins changing together than checks fired, so the one that fired
+            # stays open. On a flip-flop every candidate has the same clock and so the same window, which holds
+            # the violation: it is classed under all of them.
+            pin = "/".join(sorted(seen))
         if pin is None:
             if arguments.needs and not traced and len(candidates) > 1:
                 needed[name] = max(needed.get(name, 0), time)
