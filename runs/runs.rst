@@ -238,3 +238,39 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - TM2.c only (TopMetal2, the chip's)
      - 
+   * - :doc:`20 <20-release-1-3-attempt>`
+     - a8b0aaa
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS,
+       own checks passed but two timed netlist cases (sorting of the
+       self-test's start); no release
+     - 3
+     - 111,263 (routed, without fill and diodes)
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`21 <21-density>`
+     - a8b0aaa
+     - the kit's density rules beside run 20 on its GDS: every block
+       layer passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
+   * - :doc:`22 <22-extra-drc>`
+     - a8b0aaa
+     - the kit's extra DRC rules on run 20's GDS, alone after it
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
