@@ -274,3 +274,27 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 0 (862 rules)
      - 
+   * - :doc:`23 <23-release-1-3>`
+     - ce2d177
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
+       and every own check, eight timed netlist runs; Release 1.3
+     - 3
+     - 111,263 (routed, without fill and diodes)
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`24 <24-density>`
+     - ce2d177
+     - the kit's density rules beside run 23 on its GDS: every block
+       layer passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
