@@ -186,9 +186,9 @@ kept below with the test or run that covers each.
        the fill counts hide the word that it may corrupt.
      - ``+case=mbist_abort`` (``rst_n`` in each of the 256 cycles of M0 on
        D0 and D1 and the cycles either side, the stream after the last
-       reset against the model) on the RTL; the same case is among the
-       timed netlist runs of ``make signoff``, which have not yet run on
-       the self-test layout (run 18)
+       reset against the model) on the RTL, and the same case among the
+       timed netlist runs of ``make signoff`` at slow, with every
+       timing-check violation inside a reset window (release run 23)
    * - R13
      - Testing the two ports in turn misses a defect that bridges port
        A's and port B's word lines in one row, which the history and delay

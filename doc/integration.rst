@@ -32,9 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, runs 9 and
-14), and are
-the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.3,
+run 23), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -46,32 +45,32 @@ the same in both modes.
      - maximum (ns)
    * - ``clk``
      - slow
-     - 1.998
-     - 2.285
-     - 2.400
+     - 1.481
+     - 1.744
+     - 1.831
    * - ``clk``
      - fast
-     - 0.838
-     - 0.975
-     - 1.043
+     - 0.674
+     - 0.792
+     - 0.846
    * - ``aclk``
      - slow
-     - 2.264
-     - 2.267
-     - 2.288
+     - 1.706
+     - 1.721
+     - 1.737
    * - ``aclk``
      - fast
-     - 0.969
-     - 0.971
-     - 0.976
+     - 0.727
+     - 0.733
+     - 0.740
 
 The chip balances its tree to the mean of ``clk`` and brings ``aclk`` to
 its pin within the tolerance of ``clk``, so it must give its tree builder
 that mean for the block's clock pins in place of the maximum, which a tree
 builder may take from the models. The block's ``aclk`` tree is
 delayed at its root to meet the mean of ``clk`` when the trees are built,
-and on the routed block it arrives 0.018 ns earlier at the slow corner and
-0.004 ns earlier at the fast one. The chip derates these figures as it
+and on the routed block its mean arrives 0.024 ns earlier at the slow
+corner and 0.059 ns earlier at the fast one. The chip derates these figures as it
 derates its own tree. The block's constraints take 0.95 of every delay on
 early paths and 1.05 on late ones, and the grade raises late cell delays to
 1.113 at the slow corner and late clock cell delays to 1.092 at the fast
@@ -202,7 +201,7 @@ We assume that the chip runs horizontal TopMetal2 straps 10 um wide, with
 one strap of each net every 150 um and ``VDD`` and ``VSS`` alternating
 every 75 um, the first ``VDD`` strap centred 37.5 um above the block's
 lower edge. Each crossing then holds a 2 x 5 array of TopVia2 cuts, and
-every TopMetal1 strap is fed about every 150 um (435 crossings on ``VDD``
+every TopMetal1 strap is fed about every 150 um (447 crossings on ``VDD``
 and 396 on ``VSS``, written by ``make sources`` into the sign-off's feed
 points). We chose 10 um because TopMetal2 is the kit's thickest metal: at
 that width a chip strap carries about 7 mA of the block's current and
@@ -211,27 +210,26 @@ about 17 mV at the 2 um minimum (hand estimates). We chose 150 um, twice
 the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
-sustained workload (102.3 mW at 1.2 V) is 0.64 mV (0.053%) on ``VDD`` and
-0.49 mV (0.040%) on ``VSS`` (release runs 12 and 14). Nearly all of the 2%
+sustained workload (104.4 mW at 1.2 V) is 0.40 mV (0.034%) on ``VDD`` and
+0.54 mV (0.045%) on ``VSS`` (Release 1.3, run 23). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
 
 ``make power-em`` solves the same grid in the layout tool at the slow and
 fast corners, with each corner's cell power at the sign-off's workload and
-the same 435 ``VDD`` and 396 ``VSS`` crossings as 5 um sources. Its solver
-takes each layer's resistance from the layout's wire estimates, which are
-the kit's fits for signal wires. They put Metal1 at 1.37 ohm a square
-against the technology LEF's 0.135, and Metal2 and Metal3 at 0.51 and
-0.31 against 0.103.
-Nearly all of the drop lies on the Metal1 rails between their via stacks,
-so the flow read 5 to 8 times the sign-off's drop. The flow now gives the
-solver the LEF's sheet and cut resistances, which the sign-off's solver
-reads too. The two then agree pin by pin within the difference of their
-currents. The cells draw 61 mA at slow and 73 mA at fast against 85 mA in
-the sign-off, and the flow's pins see 0.62 to 0.98 of the sign-off's drop
-(10th to 90th percentile). On the layout of release run 14 the drops are
-these.
+the same 447 ``VDD`` and 396 ``VSS`` crossings as 5 um sources. Up to
+Release 1.2 its solver took each layer's resistance from the layout's
+wire estimates, which are the kit's fits for signal wires. They put
+Metal1 at 1.37 ohm a square against the technology LEF's 0.135, and
+Metal2 and Metal3 at 0.51 and 0.31 against 0.103. Nearly all of the drop
+lies on the Metal1 rails between their via stacks, so the flow read 5 to
+8 times the sign-off's drop. The flow now gives the solver the LEF's
+sheet and cut resistances, which the sign-off's solver reads too. On the
+Release 1.2 layout the two then agreed pin by pin within the difference
+of their currents: the cells drew 61 mA at slow and 73 mA at fast
+against 85 mA in the sign-off, and the flow's pins saw 0.62 to 0.98 of
+the sign-off's drop (10th to 90th percentile). The drops:
 
 .. list-table::
    :header-rows: 1
@@ -240,34 +238,34 @@ these.
      - supply
      - ``VDD``
      - ``VSS``
-   * - sign-off
-     - 1.2 V, 102.3 mW
-     - 0.64 mV (0.053%)
-     - 0.49 mV (0.040%)
-   * - layout tool, slow
-     - 1.08 V, 65.8 mW
-     - 0.56 mV (0.051%)
-     - 0.70 mV (0.065%)
-   * - layout tool, fast
-     - 1.32 V, 96.9 mW
-     - 0.69 mV (0.052%)
-     - 0.86 mV (0.065%)
-   * - layout tool with the fitted values, slow
+   * - sign-off (Release 1.3, run 23)
+     - 1.2 V, 104.4 mW
+     - 0.40 mV (0.034%)
+     - 0.54 mV (0.045%)
+   * - layout tool, slow (run 23)
+     - 1.08 V, 66.8 mW
+     - 0.73 mV (0.067%)
+     - 0.67 mV (0.062%)
+   * - layout tool, fast (run 23)
+     - 1.32 V, 98.4 mW
+     - 0.78 mV (0.059%)
+     - 0.78 mV (0.059%)
+   * - layout tool with the fitted values, slow (Release 1.2, run 14)
      - 1.08 V, 65.8 mW
      - 3.25 mV (0.301%)
      - 4.27 mV (0.395%)
 
-The chip should plan with 0.07% on each rail, the layout tool's ``VSS``
-figure, which is the largest at both corners, because the sign-off's
-figure holds at the nominal supply alone. That is under 0.9 mV, so nearly
-all of the 2% is still the chip's.
+The chip should plan with 0.07% on each rail, the layout tool's largest
+figure (``VDD`` at slow), because the sign-off's figure holds at the
+nominal supply alone. That is under 1 mV at either supply, so nearly all of the 2% is
+still the chip's.
 
 The memory self-test runs all ten macros in every cycle, and the block
 then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-self-test layout of run 17 (DEF ``9b41faa2921b``):
+Release 1.3 layout, in the clone of the first release attempt (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +275,16 @@ self-test layout of run 17 (DEF ``9b41faa2921b``):
      - drop ``VDD``, ``VSS`` (sign-off)
      - drop ``VDD``, ``VSS`` (layout tool, fast)
      - grid electromigration, worst ratio
+   * - sustained workload
+     - 104.4 mW
+     - 0.034%, 0.045%
+     - 0.059%, 0.059%
+     - 0.22 (Metal1 rail, fast)
    * - self-test
-     - 147.4 mW
-     - 0.048%, 0.090%
+     - 147.3 mW
+     - 0.053%, 0.089%
      - 0.075%, 0.098%
-     - 0.38 (Metal1 rail, fast)
+     - 0.37 (Metal1 rail, fast)
 
 The chip's grid must carry the self-test's 147 mW for 0.44 ms at a time,
 about 41% more than the sustained workload, and should plan the block's
@@ -318,7 +321,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(run 19, commit 748f0fc):
+(Release 1.3, run 24):
 
 .. list-table::
    :header-rows: 1
@@ -326,28 +329,28 @@ The density rules of every other layer pass on the block's GDS alone
    * - layer
      - global density
    * - Activ
-     - 35.57%
+     - 35.56%
    * - GatPoly
-     - 21.94%
+     - 21.95%
    * - Metal1
-     - 37.14%
+     - 37.06%
    * - Metal2
-     - 36.56%
+     - 36.43%
    * - Metal3
-     - 37.74%
+     - 37.54%
    * - Metal4
-     - 38.67%
+     - 38.40%
    * - Metal5
-     - 37.94%
+     - 38.02%
    * - TopMetal1
      - 34.42%
 
 The delivered SPEF holds no fill, as the sign-off's extraction does not.
 The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
-is 1.784 to 2.186 ns (skew 0.402 ns), up to 0.119 ns later than without
-fill, and at fast 0.782 to 0.983 ns (skew 0.200 ns), up to 0.055 ns later
-(run 19). A chip that balances its clock to the block's insertion should
+is 1.787 to 2.181 ns (skew 0.394 ns), up to 0.114 ns later than without
+fill, and at fast 0.802 to 0.985 ns (skew 0.182 ns), up to 0.060 ns later
+(Release 1.3, run 23). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -356,28 +359,32 @@ Crosstalk and electromigration
 The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
-of parasitics. Setup is at slow and hold at fast, in the functional mode
-(scan shift has more margin except in the last row, where its hold is
-+0.017 ns), on the self-test layout (run 19):
+of parasitics. Setup is at slow in the functional mode, which binds it,
+and hold at fast in both modes, on the Release 1.3 layout (run 23):
 
 .. list-table::
    :header-rows: 1
 
    * - parasitics
      - setup
-     - hold
+     - hold, functional
+     - hold, scan shift
    * - delivered SPEF, nominal
-     - +0.214 ns
+     - +0.236 ns
      - +0.079 ns
+     - +0.057 ns
    * - delivered SPEF, at the bound
-     - +0.197 ns
-     - +0.069 ns
+     - +0.217 ns
+     - +0.065 ns
+     - +0.056 ns
    * - fill grounded on both sides, at the bound
-     - +0.100 ns
-     - +0.073 ns
+     - +0.095 ns
+     - +0.076 ns
+     - +0.064 ns
    * - late side with the fill grounded, early side without, at the bound
-     - +0.052 ns
-     - +0.051 ns
+     - +0.057 ns
+     - +0.053 ns
+     - +0.006 ns
 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
@@ -390,11 +397,11 @@ neighbours.
 Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
-clock wire is at 0.89 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_1_0__f_clk``, on the self-test layout; 0.46 in Release 1.2). On the supply grid the worst is a ``VSS`` rail on Metal1 at
-0.22 of its limit and the worst via at 0.13, both at fast (``make
-power-em`` with the LEF's resistances, Release 1.2 layout), and 0.38 on
-a Metal1 rail with the self-test's activity (Power). The TopVia2
+clock wire is at 0.53 of its limit (a clock trunk's Metal1 pin wire,
+``clknet_leaf_2_clk``, Release 1.3, run 23; 0.46 in Release 1.2). On the
+supply grid the worst is a ``VSS`` rail on Metal1 at 0.22 of its limit
+and the worst via at 0.16, both at fast (``make power-em``, run 23), and
+0.37 on a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
 Test
@@ -433,7 +440,7 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 Each lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,310
-cycles (Release 1.3, run 18). The self-test's 300 flip-flops are in the
+cycles (Release 1.3, run 23). The self-test's 300 flip-flops are in the
 chains. No ATPG patterns are delivered.
 
 Memory self-test
@@ -471,17 +478,18 @@ converges again. The test's power is under Power.
 Not checked
 -----------
 
-- The clock trunk rule of the grade is not met everywhere: one of the 653
-  trunk nets keeps 0.1 um of Metal5 at default width where two
-  double-width wires meet at a via (runs 9, 12 and 14, listed in
-  ``signoff/pending``).
+- The clock trunk rule of the grade is not met everywhere: three of the
+  605 trunk nets keep 2.0 um of wire in five pieces off the rule, the
+  longest a 1.0 um Metal5 taper (Release 1.3, run 23, listed in
+  ``signoff/pending``; one net and 0.1 um in Release 1.2).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
-- The timed netlist runs take four cases at the slow corner and one
-  (``move``) at the fast corner's minimum delays; no typical corner is
-  simulated, and hold elsewhere rests on static timing (run 12).
-- The kit's extra DRC rules (862) found no marker on the filled release
-  GDS (run 16); the release run itself does not run them.
+- The timed netlist runs take six cases at the slow corner and two
+  (``move`` and ``mbist``) at the fast corner's minimum delays; no
+  typical corner is simulated, and hold elsewhere rests on static timing
+  (run 23).
+- The kit's extra DRC rules found no marker on the filled GDS of the
+  Release 1.3 layout (run 22); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
   coupling through floating fill to a switching neighbour.
 - The electromigration limits are graded with an activation energy and
@@ -537,7 +545,7 @@ scales every capacitance by 1.12 and the fast one by 0.88, the max and
 min RC that the sign-off times with. A chip that times the block at an RC
 corner of its own should extract the block's GDS with its own rules.
 
-The abstract has the 170 signal pins on Metal3 (west and east edges) and
+The abstract has the 173 signal pins on Metal3 (west and east edges) and
 Metal4 (north and south edges) at the outline, and ``VDD`` and ``VSS`` as
 the TopMetal1 straps of the block's grid. Metal1 to TopMetal1 are
 obstructed over the whole outline, so the chip routes nothing across the
@@ -558,8 +566,8 @@ mode's constraints with the grade applied and without the input drivers.
 The chip takes the model of the mode that it times: a Liberty cell cannot
 follow the block's own case analysis, in which ``scan_mode`` holds the
 reset synchronizers released and ``scan_en`` opens the clock gates. The
-two models differ by up to 0.75 ns on the AXI4-Lite ready outputs and by
-0.26 ns on ``rst_n`` at the slow corner.
+two models differ by up to 0.47 ns on the AXI4-Lite ready outputs and by
+1.37 ns on ``rst_n`` at the slow corner (Release 1.3, run 23).
 
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
@@ -568,8 +576,8 @@ to the ``dfe`` instance as to any cell. That derate is a data cell's,
 0.95 early at both corners, and 1.05 late at fast and 1.113 at slow. At
 the fast corner the grade ages the block's clock cells alone, by 1.092,
 which no derate of the instance can follow, so the late clock-to-output
-arcs there carry the difference themselves. It is 32 to 45 ps, more for
-a slower clock edge at the pin.
+arcs there carry the difference themselves. It is 24 to 36 ps, more for
+a slower clock edge at the pin (Release 1.3, run 23).
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry
@@ -579,14 +587,15 @@ setup and hold. Late clock-to-output, setup and hold entries are raised
 and early ones lowered until each covers the netlist's own figure, with
 1 ps to spare. Setup and hold entries also take the error that a timer
 could make by interpolating between them, from the curvature of the
-netlist's figures, which is up to 13 ps at slow edges. At the slow corner
-the late arcs read up to 18 ps long, because the chip's 1.113 also falls
-on the block's wires, which the block derates by 1.05.
+netlist's figures, which is up to 16 ps at slow edges. At the slow corner
+the late arcs read up to 26 ps long (``mbist_done``, whose register drives
+the east pin from the middle of the block), because the chip's 1.113 also
+falls on the block's wires, which the block derates by 1.05.
 
 ``rst_n`` and ``aresetn`` have setup arcs against both clocks. The
 block's constraints bound these paths to 8 ns without the clock's
-insertion delay, so their arcs leave it out too and read 0.93 ns (fast)
-and 2.17 ns (slow) later than the writer gave them at an ideal clock edge.
+insertion delay, so their arcs leave it out too and read up to 0.87 ns
+(fast) and 1.93 ns (slow) later than the writer gave them.
 They reach only synchronizers. A chip that bounds them from its reset
 source to the pin with the clock's latency left out keeps the block's
 8 ns, and one that times them against the clock is pessimistic by the
@@ -604,15 +613,16 @@ Read-back
 
 A small top reads the kit's technology, cell and SRAM LEFs with
 ``dfe.lef``, places ``dfe`` 150 um inside its die, joins the block's
-TopMetal1 pins from TopMetal2 straps (1,013 ``VDD`` and 1,044 ``VSS``
-vias) and routes a top port to each of the 170 signal pins, with no
+TopMetal1 pins from TopMetal2 straps (1,041 ``VDD`` and 1,044 ``VSS``
+vias) and routes a top port to each of the 173 signal pins, with no
 router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(release run 14). Under the constraints that the models were written
-with, which leave out the input drivers, it gives the routed database's
-within 1 ps: +0.283 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
+(Release 1.3, run 23). Under the constraints that the models were
+written with, which leave out the input drivers, it gives the routed
+database's to the picosecond: +0.236 and +0.231 ns at slow, +2.942 and
++0.073 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -621,11 +631,11 @@ within 1 ps: +0.283 and +0.217 ns at slow, +2.960 and +0.069 ns at fast.
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.283
-     - +0.232
+     - +0.236
+     - +0.252
    * - fast
-     - +2.943
-     - +0.077
+     - +2.934
+     - +0.080
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
@@ -634,8 +644,9 @@ with the constraints' 20 fF loads, and again at 0.3 ns edges on every
 input with 50 fF loads, between the entries of the model's tables.
 ``make check-handoff`` fails where an arc of either mode does not bound
 the netlist, or exceeds it by more than 20 ps (setup and hold), 5 ps
-(early) or 25 ps (late). On the layout of release run 14 the margins by
-which the models bound the netlist were, over both modes and both points:
+(early) or 30 ps (late). On the Release 1.3 layout (run 23) the margins
+by which the models bound the netlist were, over both modes and both
+points:
 
 .. list-table::
    :header-rows: 1
@@ -646,15 +657,15 @@ which the models bound the netlist were, over both modes and both points:
      - clock to output, early (ps)
      - clock to output, late (ps)
    * - slow
-     - 1.0 to 12.0
-     - 1.0 to 12.8
-     - 0.6 to 3.3
-     - 4.0 to 17.8
+     - 1.0 to 12.7
+     - 1.0 to 13.4
+     - 0.7 to 4.2
+     - 4.2 to 25.6
    * - fast
-     - 1.0 to 8.1
-     - 1.0 to 7.3
-     - 0.7 to 1.9
-     - 1.1 to 2.5
+     - 1.0 to 9.0
+     - 1.0 to 9.1
+     - 0.7 to 2.1
+     - 1.0 to 2.5
 
 Some ports in the functional mode at ideal edges, on the same layout:
 
@@ -669,46 +680,46 @@ Some ports in the functional mode at ideal edges, on the same layout:
      - fast, model
    * - ``s_axis_tdata[0]``
      - setup / hold
-     - -1.079 / 1.728
-     - -1.078 / 1.729
-     - -0.507 / 0.727
-     - -0.506 / 0.728
+     - -0.519 / 1.044
+     - -0.518 / 1.045
+     - -0.340 / 0.523
+     - -0.339 / 0.524
    * - ``s_axis_tvalid``
      - setup / hold
-     - 0.557 / 1.747
-     - 0.559 / 1.748
-     - 0.145 / 0.739
-     - 0.146 / 0.740
+     - 1.254 / 0.956
+     - 1.255 / 0.957
+     - 0.346 / 0.471
+     - 0.347 / 0.472
    * - ``s_axil_wdata[0]``
      - setup / hold
-     - -1.216 / 1.810
-     - -1.215 / 1.812
-     - -0.568 / 0.774
-     - -0.567 / 0.775
+     - -0.638 / 1.147
+     - -0.637 / 1.149
+     - -0.334 / 0.507
+     - -0.333 / 0.508
    * - ``rst_n``
      - setup to ``clk``
-     - 0.875
-     - 0.876
-     - 0.305
-     - 0.306
+     - 2.024
+     - 2.025
+     - 0.765
+     - 0.766
    * - ``m_axis_tdata[0]``
      - clock to output, late / early
-     - 3.686 / 3.113
-     - 3.701 / 3.112
-     - 1.459 / 1.273
-     - 1.460 / 1.272
+     - 4.252 / 3.635
+     - 4.269 / 3.632
+     - 1.607 / 1.432
+     - 1.609 / 1.430
    * - ``m_axis_tvalid``
      - clock to output, late / early
-     - 3.366 / 2.853
-     - 3.381 / 2.852
-     - 1.346 / 1.177
-     - 1.348 / 1.176
+     - 2.889 / 2.441
+     - 2.905 / 2.440
+     - 1.182 / 1.035
+     - 1.184 / 1.034
    * - ``s_axil_rdata[0]``
      - clock to output, late / early
-     - 3.256 / 2.760
-     - 3.260 / 2.759
-     - 1.334 / 1.164
-     - 1.336 / 1.163
+     - 2.821 / 2.387
+     - 2.826 / 2.387
+     - 1.133 / 0.991
+     - 1.135 / 0.990
 
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.

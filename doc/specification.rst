@@ -840,14 +840,15 @@ Supply grid
 
 ``flow/power_em.tcl`` solves the ``VDD`` and ``VSS`` grids in the layout
 tool with electromigration reporting on, one corner a session. The
-sources are 5 um squares at the chip's TopMetal2 crossings (435 on
-``VDD``, 396 on ``VSS``), and each cell's
-current comes from the timer's power at that corner with the sign-off's
-activity of the sustained workload (every one of 379,223 pins
-annotated). The solver's current file gives the current of every wire
-piece and via connection but not its width or cut count, so the script
-divides the largest current on each layer by the narrowest wire of the
-net on that layer, and holds every via connection to one cut.
+sources are 5 um squares at the chip's TopMetal2 crossings (447 on
+``VDD``, 396 on ``VSS``), and each cell's current comes from the timer's
+power at that corner with the sign-off's activity of the sustained
+workload. The solver takes the technology LEF's sheet and cut
+resistances, which the power grid script sets. Its current file gives
+the current of every wire piece and via connection but not its width or
+cut count, so the script divides the largest current on each layer by
+the narrowest wire of the net on that layer, and holds every via
+connection to one cut. On the Release 1.3 layout (run 23):
 
 .. list-table::
    :header-rows: 1
@@ -857,13 +858,13 @@ net on that layer, and holds every via connection to one cut.
      - worst drop ``VDD``
      - worst drop ``VSS``
    * - slow, 1.08 V, 125 C
-     - 65.8 mW
-     - 3.25 mV (0.30%)
-     - 4.27 mV (0.40%)
+     - 66.8 mW
+     - 0.73 mV (0.067%)
+     - 0.67 mV (0.062%)
    * - fast, 1.32 V, -40 C
-     - 96.9 mW
-     - 4.05 mV (0.31%)
-     - 5.22 mV (0.40%)
+     - 98.4 mW
+     - 0.78 mV (0.059%)
+     - 0.78 mV (0.059%)
 
 The largest currents, at the fast corner, which has the larger supply
 current of the two:
@@ -877,57 +878,56 @@ current of the two:
      - graded limit
      - worst ratio
    * - Metal1 (rails, 0.44 um)
-     - 21.6 uA
-     - 32.9 uA
+     - 37.4 uA
+     - 42.1 uA
      - 188 uA
-     - 0.18
+     - 0.22
    * - Via1
-     - 38.6 uA
-     - 34.3 uA
+     - 26.0 uA
+     - 27.3 uA
      - 171 uA (one cut)
-     - 0.23
+     - 0.16
    * - Via2 to Via4
-     - 29.2 uA
-     - 26.3 uA
+     - 23.8 uA
+     - 25.3 uA
      - 171 uA (one cut)
-     - 0.17
+     - 0.15
    * - Metal2 to Metal4
-     - 9.5 uA
-     - 9.4 uA
+     - 3.0 uA
+     - 2.3 uA
      - 171 uA (0.20 um)
-     - 0.06
+     - 0.02
    * - Metal5 (narrowest piece 0.62 um)
-     - 26.4 uA
-     - 23.9 uA
+     - 24.2 uA
+     - 25.8 uA
      - 531 uA
      - 0.05
    * - TopVia1
-     - 36.9 uA
-     - 33.4 uA
+     - 33.8 uA
+     - 35.9 uA
      - 599 uA (one cut)
      - 0.06
    * - TopMetal1 (5.0 um)
-     - 251 uA
-     - 229 uA
+     - 238 uA
+     - 247 uA
      - 32.1 mA
      - 0.008
 
-The sign-off's power figure, 102.3 mW at 1.2 V, is 85 mA, 16% more than
-the fast corner's 73 mA. Scaled by that, the grid's worst ratio is 0.26,
-on a rail's Via1 stack. The grid carries its current with a margin of
-3.8 or more on every layer, with each via counted as a single cut where
-the stacks have 12 (Via1 to Via4) and 5 (TopVia1).
+The sign-off's power figure at the workload, 104.4 mW at 1.2 V, is 87 mA,
+17% more than the fast corner's 75 mA at 1.32 V. Scaled by that, the
+grid's worst ratio is 0.26, on a Metal1 rail. The grid carries its
+current with a margin of 3.8 or more on every layer, with each via counted
+as a single cut where the stacks have 12 (Via1 to Via4) and 5 (TopVia1).
+With the memory self-test running, the worst ratio is 0.37 on a Metal1
+rail (integration notes, Power).
 
-The layout tool's solver read 5 to 8 times the sign-off's drop at the
-same pins up to Release 1.2. It takes each layer's resistance from the
-layout's wire estimates, the kit's fits for signal wires (Metal1 at 1.37
-ohm a square against the technology LEF's 0.135), and nearly all of the
-drop lies on the Metal1 rails. With the LEF's sheet and cut resistances
-set in the power grid script, the two solvers agree within the
-difference of their currents (integration notes, Power). The ratios
-above depend on how the current divides between branches more than on
-the absolute resistance, and the grid's worst ratio with the corrected
-resistances is 0.22 on the Release 1.2 layout.
+Up to Release 1.2 the layout tool's solver read 5 to 8 times the
+sign-off's drop at the same pins. It took each layer's resistance from
+the layout's wire estimates, the kit's fits for signal wires (Metal1 at
+1.37 ohm a square against the technology LEF's 0.135), and nearly all of
+the drop lies on the Metal1 rails. With the LEF's sheet and cut
+resistances, the two solvers agree within the difference of their
+currents (integration notes, Power).
 
 ``make power-em`` fails when any ratio is over 1 or a report cannot be
 read. ``make power-em-fault`` feeds each net at a single crossing, and
