@@ -298,3 +298,15 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - TM2.c only (TopMetal2, the chip's)
      - 
+   * - :doc:`25 <25-hold-buffers-and-self-test-area>`
+     - 446af70
+     - analysis of run 23's layout against run 14's: hold buffers by
+       endpoint class, self-test area by part; no change
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
