@@ -122,7 +122,7 @@ def read_lef(path, macros):
     for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
         name, body = match.group(1), match.group(2)
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
-        kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+        kind = re.search(r"^\s*CLASS\s+(\w+)(?:\s+(\w+))?", body, re.M)
         if not size or not kind:
             raise CheckError(f"{path}: macro {name} without SIZE or CLASS")
         pins = {}
@@ -139,7 +139,8 @@ def read_lef(path, macros):
                     box = [x0, y0, x1, y1]
                 else:
                     box = [min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1)]
-        macros[name] = {"class": kind.group(1), "width": float(size.group(1)),
+        # Filler and decap cells of a routed design take no part in utilization or keep-outs
+        macros[name] = {"class": "SPACER" if kind.group(2) == "SPACER" else kind.group(1), "width": float(size.group(1)),
                         "height": float(size.group(2)), "pins": pins, "pin_box": box}
 
 

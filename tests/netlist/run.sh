@@ -11,7 +11,12 @@ shift 3
 cases=("$@")
 simulation=${TIMED_SIMULATION:?TIMED_SIMULATION is not set}
 jobs=${NETLIST_JOBS:-4}
-bench=(tb/dfe_tb_axi_master.sv tb/dfe_tb_symbol_monitor.sv tb/dfe_tb_mbist_monitor.sv tb/dfe_tb.sv tests/netlist/reset_trace.sv)
+bench_dir=${BENCH_DIR:-tb}
+cases_dir=${CASES_DIR:-tests/cases}
+bench=("$bench_dir/dfe_tb_axi_master.sv" "$bench_dir/dfe_tb_symbol_monitor.sv" "$bench_dir/dfe_tb_mbist_monitor.sv"
+  "$bench_dir/dfe_tb.sv" tests/netlist/reset_trace.sv)
+case_args=()
+[ -n "${CASES_DIR:-}" ] && case_args=("+cases=$cases_dir/")
 latency=22
 
 if [ ${#cases[@]} -eq 0 ]; then
@@ -49,12 +54,12 @@ for entry in "${cases[@]}"; do
     [ "$corner" = fast ] && values=min
     start=$(date +%s)
     SDF_VALUES=$values $simulation dfe_tb "$folder/$label.log" "dfe_tb.dut=$sdf" "$netlist" "${bench[@]}" \
-      "+case=$name" > /dev/null 2>&1
+      "+case=$name" "${case_args[@]}" > /dev/null 2>&1
     echo "status $? seconds $(( $(date +%s) - start ))" > "$folder/$label.status"
 
     # Every violation is sorted by check, cell, pin, clock domain and reset. Only those between a reset's
     # assertion and its synchronized release in the flop's own clock domain pass.
-    python3 tests/netlist/timing_checks.py "$netlist" "$sdf" "tests/cases/$name" "$folder/$label.log" \
+    python3 tests/netlist/timing_checks.py "$netlist" "$sdf" "$cases_dir/$name" "$folder/$label.log" \
       --needs "$folder/$label.needs" --classes "$folder/$label.classes" > "$folder/$label.timing" 2>&1
 
     # The SDF limits of several pins of a cell can agree to the simulator's picosecond. The pin is then the one
@@ -64,8 +69,8 @@ for entry in "${cases[@]}"; do
       python3 tests/netlist/pin_trace.py "$netlist" "$folder/$label.needs" "$folder/${label}_pins.sv" \
         > "$folder/${label}_pins.log" 2>&1
       SDF_VALUES=$values $simulation dfe_tb "$folder/${label}_trace.log" "dfe_tb.dut=$sdf" "$netlist" "${bench[@]}" \
-        "$folder/${label}_pins.sv" "+case=$name" "+reset_trace_until=$until" > /dev/null 2>&1
-      python3 tests/netlist/timing_checks.py "$netlist" "$sdf" "tests/cases/$name" "$folder/$label.log" \
+        "$folder/${label}_pins.sv" "+case=$name" "${case_args[@]}" "+reset_trace_until=$until" > /dev/null 2>&1
+      python3 tests/netlist/timing_checks.py "$netlist" "$sdf" "$cases_dir/$name" "$folder/$label.log" \
         --trace "$folder/${label}_trace.log" --classes "$folder/$label.classes" > "$folder/$label.timing" 2>&1
     fi
   ) &

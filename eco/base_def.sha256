@@ -1,0 +1,1 @@
+563f77da475eb7684e84d633b0d42f2d94097794e5a7196904af52e52200a155
