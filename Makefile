@@ -566,7 +566,7 @@ OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-s
   power-em power-em-fault fill-guards $(if $(filter 1,$(ECO)),power-mbist equivalence)
 
 signoff:
-	$(MAKE) ECO= gds
+	$(MAKE) ECO= $(BASE_BUILD)/final.def
 	@status=0; \
 	if ! $(MAKE) ECO= check-base; then \
 	  echo "the base layout is not release 1.3's: its own sign-off runs as well"; \

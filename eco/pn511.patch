@@ -66,7 +66,7 @@ diff -ruN base/model/dfe_model.py src/model/dfe_model.py
  
 diff -ruN base/model/make_cases.py src/model/make_cases.py
 --- base/model/make_cases.py	2026-12-25 10:49:43.529682457 +0000
-+++ src/model/make_cases.py	2026-12-25 11:09:23.442081090 +0000
++++ src/model/make_cases.py	2026-12-25 11:56:40.259842380 +0000
 @@ -24,6 +24,11 @@
  COVERED_ECHOES = {1: 0.08, 3: -0.03, -40: 0.06, 150: 0.07, 400: -0.04}
  MOVE_ECHOES = {1: 0.03, -300: 0.03, 150: 0.03, 1500: 0.12}
@@ -105,7 +105,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
                      pn_level=8.3, flag_lead=lead, onset=4000)
      timeline = Timeline(stream)
  
-@@ -745,6 +751,56 @@
+@@ -745,6 +751,67 @@
      return timeline
  
  
@@ -114,13 +114,24 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
 +    # takes the second commit. Adaptation is off, so the symbols do not depend on the placement and a wrong move
 +    # shows only in the offsets that the bench reads after the end.
 +    phase = (-1040) % SEGMENT
-+    commit_two = 1040 + 21 * SEGMENT + model.COMMIT_DISTANCE
++    flags = (1040, 1040 + 21 * SEGMENT)
++    commit_two = flags[1] + model.COMMIT_DISTANCE
 +    stream = Stream(12, ECHO_ECHOES, commit_two + 5, phase, field_segments=(2, 23))
 +    timeline = Timeline(stream)
 +    timeline.lags = sorted(ECHO_ECHOES)
 +
++    # MOVE_MIN goes one below the weaker of the two peaks that the commits move for (the strongest post-echo in the
++    # first estimate, the pre-echo in the second), so an estimate that comes out scaled down leaves an echo uncovered.
++    lags = np.arange(model.ESTIMATE_FIRST, model.ESTIMATE_FIRST + model.ESTIMATE_LAGS)
++    peaks = []
++    for flag, lag in zip(flags, (max(ECHO_ECHOES, key=ECHO_ECHOES.get), min(ECHO_ECHOES))):
++        estimate = model.estimate(stream.samples[flag - model.CAPTURE_BEFORE:flag + model.CAPTURE_AFTER + 1])
++        peaks.append(int(estimate[lags == lag][0]))
++    move_min = min(peaks) - 1
++
 +    timeline.write(CONTROL, 4)
-+    timeline.settle(100)
++    timeline.write(MOVE_MIN, move_min)
++    timeline.settle(40)
 +    timeline.samples(commit_two + 5)
 +    timeline.end()
 +    return timeline
@@ -162,7 +173,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
  # rst_n falls once in every cycle from the one after the start is sampled to the one after the first element
  ABORT_OFFSETS = range(1, 259)
  
-@@ -792,6 +848,8 @@
+@@ -792,6 +859,8 @@
      ("mbist", case_mbist),
      ("mbist_move", case_mbist_move),
      ("mbist_abort", case_mbist_abort),
@@ -171,7 +182,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
  ]
  
  
-@@ -804,6 +862,29 @@
+@@ -804,6 +873,29 @@
      return errors / len(wanted), power, len(wanted)
  
  
@@ -201,7 +212,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
  def build(name, maker, clusters):
      timeline = maker(clusters)
      events = timeline.ordered()
-@@ -813,13 +894,14 @@
+@@ -813,13 +905,14 @@
              windows[id(event)] = timeline.axi_windows[id(event)]
      run = CheckedRun(clusters, windows).replay(events)
      good = check_margins(name, events, run, windows)
@@ -218,7 +229,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
      os.makedirs(folder, exist_ok=True)
      lines = []
      previous = 0
-@@ -842,6 +924,14 @@
+@@ -842,6 +935,14 @@
      with open(os.path.join(folder, "count.hex"), "w") as handle:
          handle.write(f"{len(events):08x}\n{len(run.symbols):08x}\n")
  
@@ -233,7 +244,7 @@ diff -ruN base/model/make_cases.py src/model/make_cases.py
  
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
-@@ -856,9 +946,9 @@
+@@ -856,9 +957,9 @@
      for name, maker in CASES:
          if arguments.only and name not in arguments.only:
              continue
@@ -391,7 +402,7 @@ diff -ruN base/tb/dfe_tb.sv src/tb/dfe_tb.sv
    task automatic finish_run(input bit throughput);
 diff -ruN base/tests/cases/README.rst src/tests/cases/README.rst
 --- base/tests/cases/README.rst	2026-12-25 10:49:43.530261471 +0000
-+++ src/tests/cases/README.rst	2026-12-25 11:05:15.120410981 +0000
++++ src/tests/cases/README.rst	2026-12-25 11:56:55.537639524 +0000
 @@ -11,7 +11,9 @@
  in 832-symbol segments with their segment syncs, and each field sync segment
  carries PN511. It passes through a fixed multipath channel with a little noise
@@ -403,7 +414,7 @@ diff -ruN base/tests/cases/README.rst src/tests/cases/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -107,6 +109,26 @@
+@@ -107,6 +109,30 @@
         ``MBIST_STATUS`` reads zero, and of two samples 5 cycles apart the
         second is counted in ``DROPPED``, so the datapath runs again. After
         the last reset 1,100 samples give the symbols from reset.
@@ -414,7 +425,11 @@ diff -ruN base/tests/cases/README.rst src/tests/cases/README.rst
 +       (``CONTROL`` is 4), so the symbols do not depend on the placement. A
 +       commit moves one cluster, so the post-echoes lie within the taps of one
 +       feedback cluster: the first commit moves feedback cluster 0 to 2,592
-+       and the second moves pre-echo cluster 1 to -704. ``lags.hex`` lists
++       and the second moves pre-echo cluster 1 to -704. Before the stream
++       ``MOVE_MIN`` is set one below the weaker of the two peaks that the
++       commits move for (``M(2600) = 529`` in the first estimate,
++       ``M(-700) = 453`` in the second), so at 452 an estimate that comes
++       out scaled down leaves an echo uncovered. ``lags.hex`` lists
 +       the three lags. After the end the testbench reads every offset, prints
 +       ``FIGURE echo_lags_matched`` (the lags that lie within the taps of a
 +       cluster) and fails when any lag is left out.
@@ -430,7 +445,7 @@ diff -ruN base/tests/cases/README.rst src/tests/cases/README.rst
  
  A case may not start, end or sample a self-test near a point that the
  model cannot time. The generator fails if a sample, an AXI transfer or a
-@@ -117,7 +139,9 @@
+@@ -117,7 +143,9 @@
  Bench runs
  ----------
  

@@ -310,3 +310,29 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`26 <26-pn511-fault>`
+     - 8c34784
+     - the echo case on the Release 1.3 RTL fails (no cluster on any of
+       the three echoes), the model check fails on the old generator;
+       mutant 96 caught by ``MOVE_MIN`` in the echo case
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`27 <27-eco-trial>`
+     - 8c34784
+     - the PN511 ECO on the rebuilt 1.3 layout, and the ``dfe-eco1``
+       sign-off in parts with ``--record``: 12 cells added, 12 swept,
+       none moved, 41 nets rerouted
+     - 3
+     - 111,263 (routed, without fill and diodes)
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - none short of tracks
+     - 0 (router)
+     - 1.91
