@@ -498,7 +498,9 @@ power-em: $(DESIGN_BUILD)/spef/final_slow.spef
 # Power, static drop and grid electromigration with all ten macros active in the memory self-test. The
 # sign-off's configuration is copied beside the build with the self-test's bench run and window as its power
 # workload; the grid check then runs on that activity.
-MBIST_RUN := case=mbist
+# The run's name is its plusargs, and the ECO's bench runs carry the folder of the copy's cases
+comma := ,
+MBIST_RUN := case=mbist$(if $(CASES_DIR),$(comma)cases=)
 MBIST_CONFIG := build/signoff/$(SIGNOFF_NAME).mbist.toml
 MBIST_POWER := build/signoff/$(SIGNOFF_NAME).mbist
 
