@@ -336,3 +336,40 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (router)
      - 1.91
+   * - :doc:`28 <28-release-1-4-attempt>`
+     - 8c45046
+     - fresh clone, ``make signoff`` under ``--release``: base DEF equal to
+       run 23's, SIGNOFF PASS at ``dfe-eco1``, ten timed netlist runs
+       passed; ``power-mbist`` named the wrong bench run; no release
+     - 3
+     - 111,263 (routed, without fill and diodes)
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`29 <29-density>`
+     - 8c45046
+     - the kit's density rules beside run 28 on its GDS: every block
+       layer passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
+   * - :doc:`30 <30-extra-drc>`
+     - 8c45046
+     - the kit's extra DRC rules on run 27's ECO GDS (the records of
+       runs 28 and 31)
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
