@@ -85,8 +85,8 @@ The sign-off in parts
      - pass; setup +0.235 ns, hold +0.077 ns, 103.9 mW, 89,256 synthesized
        cells; twenty figures written
    * - structure, grid, antenna, crossings, equiv, macros, electrical,
-       parasitics, corners, frozen, gatesim, clocks
-     - pass
+       parasitics, corners, frozen, gatesim, clocks, rtl
+     - pass (``rtl`` in 1,095 s)
    * - coverage, mutants
      - 97.7% of lines, 97.1% of branches; first 28 of 30 and 16 of 20
        caught, with mutant 96 new among the survivors (run 26); with the
@@ -111,6 +111,6 @@ to the patched RTL in 1 minute 48 seconds::
 
     Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, scan_mode=0
 
-Not run here: the whole sign-off in one piece, ``ir``, ``drc``, ``lvs``
-and ``rtl``, ``power-mbist``, and the timed netlist runs. The release run
+Not run here: the whole sign-off in one piece, ``ir``, ``drc``, ``lvs``,
+``power-mbist``, and the timed netlist runs. The release run
 that follows runs all of them.

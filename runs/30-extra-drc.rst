@@ -17,8 +17,8 @@ The GDS held to the database, and the deck ran 862 rules, main and extra,
 with no marker.
 
 It ran ahead of the release rather than after it, so that it ended
-within the session. The release's GDS (run 28) is the same layout: its
-DEF equals run 27's byte for byte, and a record-by-record comparison of
-the two GDS files that leaves out the dates of the library and cell
-records gives the same SHA-256 (``c96ed6b99682``) over the same
-17,725,641 records.
+within the session. The GDS of both release attempts (runs 28 and 31) is
+the same layout: their ECO DEF equals run 27's byte for byte
+(``13be2ce4859a``), and a record-by-record comparison of the three GDS
+files that leaves out the dates of the library and cell records gives
+the same SHA-256 (``c96ed6b99682``) over the same 17,725,641 records.

@@ -373,3 +373,28 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 0 (862 rules)
      - 
+   * - :doc:`31 <31-release-1-4>`
+     - 45d7908
+     - fresh clone, ``make signoff`` under ``--release``: base DEF equal to
+       run 23's, SIGNOFF PASS at ``dfe-eco1`` and every own check on the
+       ECO's layout, ten timed netlist runs; Release 1.4
+     - 3
+     - 111,263 (routed, without fill and diodes)
+     - +0.235 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`32 <32-density>`
+     - 45d7908
+     - the kit's density rules beside run 31 on its GDS: every block
+       layer passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
