@@ -217,3 +217,95 @@ kept below with the test or run that covers each.
        ``scan_mode``; ``mbist_done`` and ``mbist_fail`` on the east edge
        beside ``scan_out``.
      - the floorplan check's pin sides (``make check-floorplan``)
+
+PN511 and field-sync training
+-----------------------------
+
+Release 1.4 was first planned to train the equalizer on the known symbols
+of each field sync. That plan was reviewed in the same way, against the
+requirements and the specification and interface of Release 1.3. Its
+first finding, R16, is a fault of every release so far: the estimator's
+PN511 is not the broadcast sequence. Release 1.4 became its correction, a
+functional ECO on the routed layout of Release 1.3 (specification,
+Erratum: the PN511 of Releases 1.0 to 1.3). R17 to R20 concern training,
+which moves to a later base release with their fixes in its plan. Only
+R16 and the estimator's part of R20 are in Release 1.4, and the others
+have no test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The estimator's PN511 is the standard's sequence reversed in time.
+       Its generator runs the reciprocal polynomial, and its first 16
+       outputs are 0100 0000 0011 1000 where the broadcast begins 0000
+       0001 0111 1111. The two agree on 259 of 511 symbols and no cyclic
+       shift does better than chance, so on air the estimate is noise and
+       the automatic placement follows no echo. RTL, model, case generator
+       and model check share the one definition, and the check tested only
+       the count of ones and the autocorrelation, which the reversed
+       sequence also passes.
+     - high
+     - The standard's generator (start ``9'b0_0000_0010``,
+       ``g[8] ^ g[7] ^ g[5] ^ g[4] ^ g[2] ^ g[1]`` into ``g[0]``),
+       delivered as the Release 1.4 ECO. The committed RTL keeps the old
+       one, and a patch changes the preload and taps of ``pn_register``
+       with the model, model check, case generator and testbench.
+     - the model check against the 32 values of the specification's
+       erratum, typed in from the standard, which fails on the old
+       generator (run 26, and the fault ``pn511_old_generator`` of every
+       ECO sign-off); ``+case=echo`` (a stream with the standard's
+       sequence and echoes at known lags, onto which the placement must
+       move clusters), which fails on the 1.3 RTL (run 26) and passes on
+       the patched RTL and on the ECO's routed netlist at both corners
+       (runs 27 and 31)
+   * - R17
+     - One 511-symbol training window a field is undone by the 259,905
+       decision-directed updates before the next. At the reset step sizes
+       the forward time constant is about 780 symbols, so a window leaves
+       about half of the forward error, and adaptation on a closed eye
+       takes the rest back.
+     - high
+     - Deferred to the training release: a train-only mode, in which
+       software trains over about ten fields and then hands over.
+     - no test yet; with the training release, a closed-eye case at the
+       real field spacing
+   * - R18
+     - The training error, ``32 L - s`` with ``L`` the known level, spans
+       -672 to +672 and wraps in the slicer's 10-bit error. A +5 training
+       symbol with ``s = -512`` gives 672, kept as -352, and the update
+       pushes ``s`` further the wrong way. Decision-directed errors stay
+       within -287 to +288.
+     - high
+     - Deferred to the training release: the training error saturated to
+       10 bits in specification, model and RTL.
+     - no test yet; with the training release, a window case with
+       saturated soft symbols
+   * - R19
+     - An update pairs ``e(m)`` with ``d(m - l)``, so inside a window a
+       feedback tap at lag ``l`` sees a training symbol for only
+       ``511 - l`` updates, and for none at lag 511 or more. A cluster at
+       first lag 1,068 trains only on decisions made with the eye closed.
+     - medium
+     - Deferred to the training release: in a window a feedback tap
+       updates only when its datum is a training symbol, and the
+       specification states that training reaches lags below 511 only.
+     - no test yet; with the training release, a case with an echo beyond
+       lag 511
+   * - R20
+     - Samples are numbered as they are accepted, so a sample dropped
+       inside the PN511 shifts the correlation after the drop by one
+       sample. The training window has the same exposure.
+     - medium
+     - The specification states the effect on the estimate (Impulse
+       estimator). The training window's part (a drop bit with the field
+       sync's flags, and a window with a drop cut short) is deferred to the
+       training release.
+     - ``+case=pn_drop`` (one sample dropped inside the PN511, runs 27
+       and 31); the training part has no test yet

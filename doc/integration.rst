@@ -724,3 +724,76 @@ Some ports in the functional mode at ideal edges, on the same layout:
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the impulse estimator's PN511, which in Releases 1.0
+to 1.3 is the broadcast sequence reversed in time (specification, Erratum:
+the PN511 of Releases 1.0 to 1.3). The correction is a functional ECO on
+the routed layout of Release 1.3. In the RTL it changes only the preload
+constant and the feedback taps of the estimator's PN register, and the
+ECO places and routes the new logic inside the Release 1.3 database.
+
+Nothing changes at the pins. The ports, the pin shapes, their order along
+each edge and the outline are those of Release 1.3, so the chip's
+floorplan and its routes to the block need no change.
+
+Every view in the table under Views comes from the ECO's routed database,
+so the chip must take all of them from Release 1.4 and mix none with those
+of Release 1.3. The GDS, both netlists, the SPEF and the timing models
+differ from Release 1.3 inside the estimator. The cells and nets of the
+new logic have names that Release 1.3 does not have, so a chip script,
+waiver or back-annotation that names instances or nets inside the block
+must be checked against the new netlist. The other figures in these notes
+are those of the Release 1.3 layout (run 23) unless they name a later run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.3 (run 23)
+     - Release 1.4 (run 31)
+   * - cells added and removed by the ECO
+     - 
+     - 12 added, 12 removed, none resized or moved, 41 nets routed again
+   * - setup at slow, sign-off
+     - +0.235 ns
+     - +0.235 ns
+   * - hold at fast, sign-off
+     - +0.077 ns
+     - +0.077 ns
+   * - ``dfe.v`` with its SPEF, setup at slow and hold at fast
+     - +0.236 ns, +0.080 ns
+     - +0.236 ns, +0.080 ns
+   * - scan chains
+     - 10 chains of 1,622 to 1,623 flip-flops
+     - the same chains (the ECO touched no scan connection)
+   * - clock insertion at the pins, ``clk`` at slow
+     - 1.481 to 1.831 ns, mean 1.744 ns
+     - the same
+
+The new cells sit among the nine flip-flops of the PN register in the
+estimator (``doc/img/eco.png``). No clock cell, port register or pin
+moved, and the insertion at the pins and the read-back of the abstract in
+a small top (173 of 173 nets routed to its pins, 1,041 and 1,044 vias to
+the TopMetal2 straps) came out as in Release 1.3.
+
+Software sees the same register map, reset values and order of requests
+(interface). ``ID`` reads as before, so software cannot tell Release 1.4
+from 1.3 by the block's registers and must learn the release from the
+chip. What changes is the estimate. The estimate memories now hold the
+magnitudes of the received channel's correlation with the broadcast
+PN511, so the automatic placement (``CONTROL[2]``, set after reset) moves
+a cluster onto the strongest echo that no cluster covers, as the
+specification describes. In Releases 1.0 to 1.3 they held noise, and the
+automatic placement followed no echo. Software sees the difference in the
+offsets that ``FB_OFFSET`` and ``PRE_OFFSET`` read back after a commit,
+and in ``MOVES``. Software that cleared ``CONTROL[2]`` and placed the
+clusters itself works unchanged and may now leave the automatic placement
+on. A ``MOVE_MIN`` chosen from the estimates of Releases 1.0 to 1.3 was
+chosen against noise and should be chosen again.
+
+A sample that the block drops for coming too soon (interface, Sample
+stream) shifts the estimate of the field if the drop falls inside its
+PN511 (specification, Impulse estimator). The chip avoids this by keeping
+the samples at least 11 ``clk`` cycles apart.

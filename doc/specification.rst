@@ -180,13 +180,75 @@ outputs ``g[8]`` and shifts ``g`` left by one, entering
 ``g[8] ^ g[6] ^ g[5] ^ g[3] ^ g[2] ^ g[0]`` at ``g[0]``
 (polynomial x^9 + x^7 + x^6 + x^4 + x^3 + x + 1). Bit 1 counts +1 and
 bit 0 counts -1. The sequence starts four samples after the field sync
-flag, after the segment sync.
+flag, after the segment sync. This generator, that of Releases 1.0 to 1.3,
+gives the broadcast sequence reversed in time, and Release 1.4 replaces it
+(Erratum, below).
 
 For every lag ``l`` from -1,024 to +4,095 the estimator forms
 
 ``C(l) = sum over i = 0 .. 510 of p(i) * x(k_f + 4 + l + i)``
 
 and the magnitude ``M(l) = |C(l)| >> 6`` (12 bits; no clamp is needed).
+
+Samples are numbered as they are accepted, so a sample that comes too soon
+and is dropped (interface, Sample stream) takes no number, and the next
+accepted sample is given the number that the dropped one would have had.
+When a sample is dropped between the field sync flag on ``k_f`` and sample
+``k_f + 4609``, every later sample in the capture sits one place earlier
+than in the stream. The part of the correlation that comes from samples
+after the drop then shows one lag lower, and the part from samples before it
+stays where it was. A drop inside the PN511 splits the main peak between
+lags 0 and -1, roughly in proportion to the PN511 symbols before and after
+the drop, and an echo whose copy of the PN511 arrives after the drop shows
+wholly at one lag lower. The placement then gives its cluster a first lag
+one lower too.
+
+For example, the testbench case ``pn_drop`` drops PN511 symbol 200, so 200
+symbols come before the drop and 310 after it. The model's estimate has
+``M(0) = 460`` and ``M(-1) = 807`` where the same stream without the drop
+gives 1,281 at lag 0. Alone, 200 and 310 symbols of 160 soft units would
+give 500 and 775 after the shift by 6, and the PN511's own correlation at a
+shift of one makes up the difference. The echo at lag 1,000 shows at lag 999
+with ``M = 455``, against 112 at lag 1,000, so the automatic placement moves
+a feedback cluster to 991, where it would take 992 without the drop.
+
+Erratum: the PN511 of Releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast PN511 is defined in ATSC A/53 Part 2, RF/Transmission
+System Characteristics, section Data Field Sync. The generator above
+names the standard's polynomial, but its taps run the reciprocal one,
+x^9 + x^8 + x^6 + x^5 + x^3 + x^2 + 1, which gives the standard's sequence
+reversed in time and from another starting point. Its first 16 outputs
+are 0100 0000 0011 1000, where the broadcast begins 0000 0001 0111 1111.
+The two sequences agree on 259 of the 511 symbols, and no cyclic shift of
+one against the other agrees on more than 277, which is chance level. On
+air the estimate of Releases 1.0 to 1.3 is therefore noise, and the
+automatic placement follows no echo.
+
+No test could see the fault, because the RTL, the model, the case
+generator and the model check all took the sequence from this one
+definition. The model check tested only the count of ones and the cyclic
+autocorrelation, which the reversed sequence passes as well.
+
+From Release 1.4 on, ``p(i)`` is the output of the same shift register,
+started at ``9'b0_0000_0010`` and entering
+``g[8] ^ g[7] ^ g[5] ^ g[4] ^ g[2] ^ g[1]`` at ``g[0]``. Its first 32
+outputs are::
+
+    0000 0001 0111 1111 1100 1010 1010 1110
+
+The standard sends bit 1 as +5 and bit 0 as -5, after the four symbols of
+the segment sync, and the estimator still counts them as +1 and -1. The
+rest of the estimator is unchanged. The model check compares the model's
+sequence with these 32 values, typed in from the standard.
+
+Release 1.4 makes the change as a functional ECO on the routed layout of
+Release 1.3 (integration notes, Release 1.4). The committed RTL keeps the
+old generator, so that the build still gives the Release 1.3 layout byte
+for byte, and a patch changes the preload constant and the feedback taps
+of the estimator's ``pn_register``, with the model, the model check, the
+case generator and the testbench.
 
 Cluster placement
 -----------------
