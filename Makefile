@@ -14,32 +14,10 @@ export CLUSTERS THREADS DESIGN_BUILD SDC_FILE PDK_ROOT FLOW_HOME CTS_ARGS
 BASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
   $(filter-out rtl/dfe.sv $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv))) rtl/dfe.sv
 
-# Release 1.4 is release 1.3's routed layout with the PN511 correction applied as a functional ECO. The
-# base RTL and scripts stay as they are; eco/ holds the change as a patch, which is applied to a copy
-# under the ECO's build. With ECO=1 every target of the routed design works on the ECO's build.
-BASE_BUILD := build/dfe
-ECO_BUILD := build/dfe_eco1
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCH := eco/pn511.patch
-ECO_STAMP := $(ECO_BUILD)/source.stamp
-BASE_DEF_SHA256 := $(shell cat eco/base_def.sha256 2>/dev/null)
-ifeq ($(ECO),1)
-DESIGN_BUILD := $(ECO_BUILD)
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(BASE_RTL_FILES))
-SIGNOFF_CONFIG := signoff/dfe_eco1.toml
-SIGNOFF_NAME := dfe-eco1
-FINISH_INPUT := eco.odb
-BENCH_DIR := $(ECO_SOURCE)/tb
-CASES_DIR := $(ECO_SOURCE)/tests/cases
-else
-DESIGN_BUILD := $(BASE_BUILD)
+DESIGN_BUILD := build/dfe
 RTL_FILES := $(BASE_RTL_FILES)
 SIGNOFF_CONFIG := signoff/dfe.toml
 SIGNOFF_NAME := dfe
-FINISH_INPUT := 9_fill.odb
-BENCH_DIR := tb
-CASES_DIR :=
-endif
 export DESIGN_BUILD
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan power_grid scan_insert place_global scan_stitch place_detail \
@@ -107,47 +85,7 @@ $(DESIGN_BUILD)/9_route_eco.odb $(DESIGN_BUILD)/9_fill.odb: $(FILL_RULES)
 $(eval $(call layout_stage,9_route_eco.odb,9_route_repair.odb,route_eco,flow/fill_common.tcl $(FILL_RULES)))
 $(eval $(call layout_stage,9_route_trunks.odb,9_route_eco.odb,route_trunks,scripts/check_clock_trunks.py scripts/check_routed.py))
 $(eval $(call layout_stage,9_fill.odb,9_route_trunks.odb,fill,flow/fill_common.tcl $(FILL_RULES)))
-$(eval $(call layout_stage,final.def,$(FINISH_INPUT),finish))
-
-ifeq ($(ECO),1)
-# Patched copy of the design, with its bench cases regenerated from the patched model
-ECO_COPIED := $(sort $(shell find rtl model tb -type f)) design.json tests/cases/README.rst
-$(ECO_STAMP): FORCE
-	$(call when_changed,$@,$(ECO_PATCH) scripts/eco_source.sh scripts/eco_design.py $(ECO_COPIED),CLUSTERS=$(CLUSTERS),\
-	  scripts/eco_source.sh $(ECO_PATCH) $(ECO_BUILD))
-
-$(DESIGN_BUILD)/synth.v: $(ECO_STAMP)
-
-# Edits of the routed netlist: the changed registers' patched cones in, the dead gates of the old ones out
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib))
-$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/synth.v FORCE
-	@test -e $(BASE_BUILD)/final.v || { echo "FAIL $(BASE_BUILD)/final.v is missing: make gds first"; exit 1; }
-	$(call when_changed,$@,$(BASE_BUILD)/synth.v $(ECO_BUILD)/synth.v $(BASE_BUILD)/final.v scripts/eco_patch.py,,\
-	  python3 scripts/eco_patch.py --base $(BASE_BUILD)/synth.v --patched $(ECO_BUILD)/synth.v \
-	  --routed $(BASE_BUILD)/final.v --liberty $(ECO_LIBERTY) --prefix eco1_ --tcl $@ --report $(ECO_BUILD)/eco_edits.txt)
-
-# The ECO stage on the base's routed database
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco_edits.tcl $(FILL_RULES) FORCE
-	$(call when_changed,$@,$(BASE_BUILD)/final.odb $(ECO_BUILD)/eco_edits.tcl flow/eco.tcl flow/fill_common.tcl \
-	  $(FILL_RULES) $(FLOW_COMMON) tools/tools.mk $(CONSTRAINTS),\
-	  CLUSTERS=$(CLUSTERS) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME),\
-	  ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl STAGE_INPUT=$(BASE_BUILD)/final.odb STAGE_OUTPUT=$@ $(LAYOUT) flow/eco.tcl)
-endif
-
-# The ECO through routing and fill, from the base's routed design
-.PHONY: eco check-base
-eco:
-	$(MAKE) ECO= $(BASE_BUILD)/final.def
-	$(MAKE) ECO=1 $(ECO_BUILD)/final.def
-
-# The rebuilt base layout against release 1.3's DEF
-check-base:
-	@test -n "$(BASE_DEF_SHA256)" || { echo "FAIL eco/base_def.sha256 is missing or empty"; exit 1; }
-	@test -e $(BASE_BUILD)/final.def || { echo "FAIL $(BASE_BUILD)/final.def is missing: make gds first"; exit 1; }
-	@sum=$$(sha256sum $(BASE_BUILD)/final.def | cut -d' ' -f1); \
-	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then echo "PASS base DEF $$sum is release 1.3's"; \
-	else echo "FAIL base DEF $$sum is not release 1.3's $(BASE_DEF_SHA256)"; exit 1; fi
+$(eval $(call layout_stage,final.def,9_fill.odb,finish))
 
 # GDS of the routed design, with the kit's cell and SRAM layouts, and the Activ and GatPoly fill of the kit's
 # own filler
@@ -248,13 +186,8 @@ check-cases:
 	done
 
 # Placed design against the floorplan, scan and timing targets
-ifeq ($(ECO),1)
-check-floorplan: $(DESIGN_BUILD)/final.def
-	python3 scripts/check_floorplan.py $(DESIGN_BUILD)/final.def
-else
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(DESIGN_BUILD)/6_detail_place.def
-endif
 
 check-place: check-floorplan
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/6_detail_place.odb.log signoff/pending
@@ -354,14 +287,6 @@ check-handoff: handoff
 
 # Routed design: no router violation, clock trees within their limits, no unlisted negative setup slack,
 # every net routed and joined, supply pins on their grid, clock trunks on their rule
-ifeq ($(ECO),1)
-check-route: $(DESIGN_BUILD)/final.def
-	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/eco.odb.log
-	grep -q '^antenna violations: 0$$' $(DESIGN_BUILD)/eco.odb.log
-	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/eco.odb.log signoff/pending
-	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def
-	python3 scripts/check_clock_trunks.py $(DESIGN_BUILD)/final.def signoff/pending
-else
 check-route: route $(DESIGN_BUILD)/final.def
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_detail_route.odb.log
 	grep -q '^router violations: 0$$' $(DESIGN_BUILD)/9_route_repair.odb.log
@@ -371,12 +296,11 @@ check-route: route $(DESIGN_BUILD)/final.def
 	python3 scripts/check_flow_slack.py $(DESIGN_BUILD)/9_route_repair.odb.log signoff/pending
 	python3 scripts/check_routed.py $(DESIGN_BUILD)/final.def
 	python3 scripts/check_clock_trunks.py $(DESIGN_BUILD)/final.def signoff/pending
-endif
 
 # Bench cases on the routed netlist with back-annotated delays, at the slow corner unless a case is named
 # CASE:fast. The SDF does not depend on the layout targets, as scan-sim does not, so that a damaged copy of the
 # netlist is simulated as it is.
-NETLIST_CASES ?= move move_reset placement workload move:fast mbist mbist:fast mbist_abort $(if $(filter 1,$(ECO)),echo echo:fast)
+NETLIST_CASES ?= move move_reset placement workload move:fast mbist mbist:fast mbist_abort echo echo:fast
 NETLIST_SIM := $(DESIGN_BUILD)/netlist_sim
 NETLIST_JOBS ?= 6
 NETLIST_CORNERS = $(sort $(foreach case,$(NETLIST_CASES),$(or $(word 2,$(subst :, ,$(case))),slow)))
@@ -395,7 +319,7 @@ $(eval $(call timed_sdf,fast))
 
 netlist-sim: $(NETLIST_CORNERS:%=$(DESIGN_BUILD)/final_%.sdf)
 	@test -e $(DESIGN_BUILD)/final.v || { echo "$(DESIGN_BUILD)/final.v is missing: run make gds first"; exit 1; }
-	TIMED_SIMULATION=$(TIMED_SIMULATION) NETLIST_JOBS=$(NETLIST_JOBS) BENCH_DIR=$(BENCH_DIR) CASES_DIR=$(CASES_DIR) \
+	TIMED_SIMULATION=$(TIMED_SIMULATION) NETLIST_JOBS=$(NETLIST_JOBS) \
 	  tests/netlist/run.sh $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final_ \
 	  $(NETLIST_SIM) $(NETLIST_CASES)
 
@@ -498,9 +422,7 @@ power-em: $(DESIGN_BUILD)/spef/final_slow.spef
 # Power, static drop and grid electromigration with all ten macros active in the memory self-test. The
 # sign-off's configuration is copied beside the build with the self-test's bench run and window as its power
 # workload; the grid check then runs on that activity.
-# The run's name is its plusargs, and the ECO's bench runs carry the folder of the copy's cases
-comma := ,
-MBIST_RUN := case=mbist$(if $(CASES_DIR),$(comma)cases=)
+MBIST_RUN := case=mbist
 MBIST_CONFIG := build/signoff/$(SIGNOFF_NAME).mbist.toml
 MBIST_POWER := build/signoff/$(SIGNOFF_NAME).mbist
 
@@ -553,31 +475,14 @@ ci: check-cases
 	$(MAKE) check-sources
 	signoff run signoff/dfe.toml --only faults --out build/signoff/dfe.faults
 	$(MAKE) equivalence
-	$(MAKE) check-base
-	$(MAKE) eco
-	signoff run signoff/dfe_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/dfe-eco1.bench
-	$(MAKE) ECO=1 check-route
-	$(MAKE) ECO=1 equivalence
 
-# Sign-off: release 1.3 rebuilt to GDS and held to its DEF, then the ECO applied to it and the ECO's
-# layout built to GDS, every check of the sign-off command on the ECO, then the project's own checks of
-# what it does not measure. Where the base's DEF differs from release 1.3's, the base's own sign-off runs
-# as well. Every part runs; the target fails when any of them fails.
+# Sign-off: the layout built to GDS, every check of the sign-off command, then the project's own checks
+# of what it does not measure. Every part runs; the target fails when any of them fails.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-sources check-em check-crosstalk \
-  power-em power-em-fault fill-guards $(if $(filter 1,$(ECO)),power-mbist equivalence)
+  power-em power-em-fault power-mbist fill-guards equivalence
 
-signoff:
-	$(MAKE) ECO= $(BASE_BUILD)/final.def
-	@status=0; \
-	if ! $(MAKE) ECO= check-base; then \
-	  echo "the base layout is not release 1.3's: its own sign-off runs as well"; \
-	  $(MAKE) ECO= signoff-layout || status=1; \
-	fi; \
-	$(MAKE) ECO=1 signoff-layout || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks pass"; \
-	else echo "make signoff: FAIL"; fi; \
-	exit $$status
+signoff: signoff-layout
 
 # One layout's sign-off and own checks. The clock reports and the hand-off views come first, because the
 # sign-off's faults damage copies of them. The timed netlist runs take over an hour on single threads, so

@@ -70,9 +70,9 @@
     "plusargs": [
       "+case=workload",
       "+case=move",
-      "+case=placement",
+      "+case=placement,echo",
       "+case=move_reset",
-      "+case=registers,spacing,resets",
+      "+case=registers,spacing,resets,pn_drop",
       "+case=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_min +verilator+rand+reset+1",

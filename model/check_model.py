@@ -12,6 +12,9 @@ from make_cases import COVERED_ECHOES, SEGMENT, Stream
 
 failures = []
 
+# ATSC A/53 Part 2, RF/Transmission System Characteristics, data field sync (PN511)
+STANDARD_PN511_START = "0000 0001 0111 1111 1100 1010 1010 1110"
+
 
 def check(condition, label):
     print(f"{'ok  ' if condition else 'FAIL'} {label}")
@@ -20,16 +23,18 @@ def check(condition, label):
 
 
 def pn_sequence():
-    register = [0, 1, 0, 0, 0, 0, 0, 0, 0]
+    register = [0, 0, 0, 0, 0, 0, 0, 1, 0]
     values = []
     for _ in range(1022):
         values.append(1 if register[0] else -1)
-        entering = register[0] ^ register[2] ^ register[3] ^ register[5] ^ register[6] ^ register[8]
+        entering = register[0] ^ register[1] ^ register[3] ^ register[4] ^ register[6] ^ register[7]
         register = register[1:] + [entering]
     return np.array(values)
 
 
 def pn_checks():
+    typed = np.array([1 if bit == "1" else -1 for bit in STANDARD_PN511_START.replace(" ", "")])
+    check(np.array_equal(model.PN511[:32], typed), "PN511 begins with the standard's 32 values")
     reference = pn_sequence()
     check(np.array_equal(model.PN511, reference[:511]), "PN511 matches the shift register of the specification")
     check(np.array_equal(reference[:511], reference[511:]), "PN511 repeats after 511 steps")

@@ -88,11 +88,11 @@ def clamp(value, low, high):
 
 
 def pn511():
-    state = 0b0_1000_0000
+    state = 0b0_0000_0010
     bits = []
     for _ in range(511):
         bits.append((state >> 8) & 1)
-        feedback = (state >> 8) ^ (state >> 6) ^ (state >> 5) ^ (state >> 3) ^ (state >> 2) ^ state
+        feedback = (state >> 8) ^ (state >> 7) ^ (state >> 5) ^ (state >> 4) ^ (state >> 2) ^ (state >> 1)
         state = ((state << 1) | (feedback & 1)) & 0x1FF
     return np.array([1 if bit else -1 for bit in bits], dtype=np.int64)
 

@@ -24,6 +24,11 @@ GAP_LIMIT = 0xFFFF
 COVERED_ECHOES = {1: 0.08, 3: -0.03, -40: 0.06, 150: 0.07, 400: -0.04}
 MOVE_ECHOES = {1: 0.03, -300: 0.03, 150: 0.03, 1500: 0.12}
 PLACEMENT_ECHOES = {-190: 0.04, 50: 0.08, 100: 0.14, 180: 0.146, 188: 0.12, 300: 0.06}
+ECHO_ECHOES = {-700: 0.35, 2600: 0.45, 2630: 0.3}
+DROP_ECHOES = {1000: 0.3}
+
+# PN511 symbol of the pn_drop case that comes too soon
+DROP_INDEX = 200
 
 DATAPATH_REGISTERS = (CONTROL, MU_FF, MU_FB, ERASE)
 
@@ -91,6 +96,7 @@ class Timeline:
         self.axi_free = 0
         self.axi_windows = {}
         self.test_end = None
+        self.lags = []
 
     def add(self, cycle, kind, address=0, data=0, truth=None):
         assert cycle not in self.used, cycle
@@ -313,7 +319,7 @@ def case_move(clusters):
     commit_two = 1040 + 21 * SEGMENT + model.COMMIT_DISTANCE
     length = commit_two + 230
     # seed chosen so that the first estimate's strongest uncovered lag is the echo at 1,500
-    stream = Stream(10, MOVE_ECHOES, length, phase, field_segments=(first_field, second_field))
+    stream = Stream(46, MOVE_ECHOES, length, phase, field_segments=(first_field, second_field))
     timeline = Timeline(stream)
 
     # small steps while the echo at 1,500 is uncovered, since its ISI would make the adaptation drift
@@ -375,7 +381,7 @@ def case_placement(clusters):
     commit_one = first_flag + model.COMMIT_DISTANCE
     commit_two = second_flag + model.COMMIT_DISTANCE
     length = commit_two + 400
-    stream = Stream(67, PLACEMENT_ECHOES, length, phase, field_segments=(first_field, second_field),
+    stream = Stream(66, PLACEMENT_ECHOES, length, phase, field_segments=(first_field, second_field),
                     pn_level=8.3, flag_lead=lead, onset=4000)
     timeline = Timeline(stream)
 
@@ -745,6 +751,67 @@ def case_mbist_move(clusters):
     return timeline
 
 
+def case_echo(clusters):
+    # A commit moves one cluster, so both post-echoes lie within the taps of one feedback cluster and the pre-echo
+    # takes the second commit. Adaptation is off, so the symbols do not depend on the placement and a wrong move
+    # shows only in the offsets that the bench reads after the end.
+    phase = (-1040) % SEGMENT
+    flags = (1040, 1040 + 21 * SEGMENT)
+    commit_two = flags[1] + model.COMMIT_DISTANCE
+    stream = Stream(12, ECHO_ECHOES, commit_two + 5, phase, field_segments=(2, 23))
+    timeline = Timeline(stream)
+    timeline.lags = sorted(ECHO_ECHOES)
+
+    # MOVE_MIN goes one below the weaker of the two peaks that the commits move for (the strongest post-echo in the
+    # first estimate, the pre-echo in the second), so an estimate that comes out scaled down leaves an echo uncovered.
+    lags = np.arange(model.ESTIMATE_FIRST, model.ESTIMATE_FIRST + model.ESTIMATE_LAGS)
+    peaks = []
+    for flag, lag in zip(flags, (max(ECHO_ECHOES, key=ECHO_ECHOES.get), min(ECHO_ECHOES))):
+        estimate = model.estimate(stream.samples[flag - model.CAPTURE_BEFORE:flag + model.CAPTURE_AFTER + 1])
+        peaks.append(int(estimate[lags == lag][0]))
+    move_min = min(peaks) - 1
+
+    timeline.write(CONTROL, 4)
+    timeline.write(MOVE_MIN, move_min)
+    timeline.settle(40)
+    timeline.samples(commit_two + 5)
+    timeline.end()
+    return timeline
+
+
+def case_pn_drop(clusters):
+    # One PN511 symbol of the field sync comes 5 cycles after the sample before it and is dropped, so every later
+    # sample is numbered one lower. The main peak splits between lags 0 and -1, and the echo at 1,000 shows
+    # at lag 999, so the placement moves a feedback cluster to 991.
+    phase = (-1040) % SEGMENT
+    flag = 1040
+    commit = flag + model.COMMIT_DISTANCE
+    length = commit + 1 + 240
+    stream = Stream(13, DROP_ECHOES, length, phase, field_segments=(2,))
+    timeline = Timeline(stream)
+
+    kept = np.delete(stream.samples, flag + PN_START + DROP_INDEX)
+    estimate = model.estimate(kept[flag - model.CAPTURE_BEFORE:flag + model.CAPTURE_AFTER + 1])
+    lags = np.arange(model.ESTIMATE_FIRST, model.ESTIMATE_FIRST + model.ESTIMATE_LAGS)
+    assert estimate[lags == -1] > estimate[lags == 0] > estimate[lags == 1]
+    assert estimate[lags == 999] > 2 * estimate[lags == 1000]
+
+    timeline.samples(flag + PN_START + DROP_INDEX)
+    timeline.now -= model.SPACING - 5
+    timeline.samples(1, model.SPACING - 5)
+    timeline.samples(commit + 41 - stream.position)
+    timeline.read(MOVES)
+    timeline.read(PENDING)
+    for f in range(clusters):
+        timeline.read(FB_OFFSET + 4 * f)
+    timeline.samples(length - stream.position)
+    timeline.idle(100)
+    timeline.read(DROPPED)
+    timeline.read(SYNC_IGNORED)
+    timeline.end()
+    return timeline
+
+
 # rst_n falls once in every cycle from the one after the start is sampled to the one after the first element
 ABORT_OFFSETS = range(1, 259)
 
@@ -792,6 +859,8 @@ CASES = [
     ("mbist", case_mbist),
     ("mbist_move", case_mbist_move),
     ("mbist_abort", case_mbist_abort),
+    ("echo", case_echo),
+    ("pn_drop", case_pn_drop),
 ]
 
 
@@ -804,6 +873,29 @@ def statistics(symbols, first=0):
     return errors / len(wanted), power, len(wanted)
 
 
+def covering(lag, pre_first, feedback_first):
+    spans = [(first, model.PRE_TAPS) for first in pre_first]
+    spans += [(first, model.FEEDBACK_TAPS) for first in feedback_first]
+    return any(first <= lag < first + taps for first, taps in spans)
+
+
+def check_lags(name, lags, run, clusters):
+    """Every echo lag for the bench must be uncovered after reset and covered at the end of the case."""
+    problems = []
+    start = model.Equalizer(clusters)
+    equalizer = run.equalizer
+    for lag in lags:
+        if model.CURSOR_FIRST <= lag < model.CURSOR_FIRST + model.CURSOR_TAPS:
+            problems.append(f"echo lag {lag} lies in the cursor cluster")
+        if covering(lag, start.pre_first, start.feedback_first):
+            problems.append(f"echo lag {lag} is covered after reset")
+        if not covering(lag, equalizer.pre_first, equalizer.feedback_first):
+            problems.append(f"echo lag {lag} is not covered at the end")
+    for problem in problems:
+        print(f"{name}: {problem}", file=sys.stderr)
+    return not problems
+
+
 def build(name, maker, clusters):
     timeline = maker(clusters)
     events = timeline.ordered()
@@ -813,13 +905,14 @@ def build(name, maker, clusters):
             windows[id(event)] = timeline.axi_windows[id(event)]
     run = CheckedRun(clusters, windows).replay(events)
     good = check_margins(name, events, run, windows)
+    good = check_lags(name, timeline.lags, run, clusters) and good
     for number, event in enumerate(events):
         if event.kind == READ:
             event.data = run.reads[number]
-    return events, run, good
+    return events, run, good, timeline.lags
 
 
-def write_case(folder, events, run):
+def write_case(folder, events, run, lags):
     os.makedirs(folder, exist_ok=True)
     lines = []
     previous = 0
@@ -842,6 +935,14 @@ def write_case(folder, events, run):
     with open(os.path.join(folder, "count.hex"), "w") as handle:
         handle.write(f"{len(events):08x}\n{len(run.symbols):08x}\n")
 
+    # echo lags that the bench checks against the offsets at the end
+    path = os.path.join(folder, "lags.hex")
+    if lags:
+        with open(path, "w") as handle:
+            handle.write("".join(f"{lag & 0xFFFFFFFF:08x}\n" for lag in lags))
+    elif os.path.exists(path):
+        os.remove(path)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -856,9 +957,9 @@ def main():
     for name, maker in CASES:
         if arguments.only and name not in arguments.only:
             continue
-        events, run, fine = build(name, maker, arguments.clusters)
+        events, run, fine, lags = build(name, maker, arguments.clusters)
         good = good and fine
-        write_case(os.path.join(arguments.out, name), events, run)
+        write_case(os.path.join(arguments.out, name), events, run, lags)
         cycles = events[-1].cycle + events[-1].data
         total += cycles
         if arguments.quiet:

@@ -182,7 +182,7 @@ module dfe_estimator (
           step_count <= step_count + 2'd1;
           stream_count <= '0;
           buffer_slot <= pass_slot;
-          pn_register <= 9'b0_1000_0000;
+          pn_register <= 9'b0_0000_0010;
           if (step_count == 2'd0) begin
             fetch_word <= pass_word + 10'd1;
           end else if (step_count == 2'd1) begin
@@ -194,7 +194,7 @@ module dfe_estimator (
 
         CORRELATOR_STREAM: begin
           stream_count <= stream_count + 10'd1;
-          pn_register <= {pn_register[7:0], pn_register[8] ^ pn_register[6] ^ pn_register[5] ^ pn_register[3] ^ pn_register[2] ^ pn_register[0]};
+          pn_register <= {pn_register[7:0], pn_register[8] ^ pn_register[7] ^ pn_register[5] ^ pn_register[4] ^ pn_register[2] ^ pn_register[1]};
           if (buffer_slot == 3'd5) begin
             buffer_slot <= '0;
             fetch_word <= fetch_word + 10'd1;

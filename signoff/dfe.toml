@@ -10,6 +10,11 @@ synth = "build/dfe/synth.v"
 def = "build/dfe/final.def"
 gds = "build/dfe/final.gds"
 
+# Every echo of the echo case found at its lag
+[[goal]]
+figure = "bench_echo_lags_matched"
+min = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -259,3 +264,14 @@ needs = ["build/dfe/crosstalk/func_slow.rpt", "build/dfe/crosstalk/func_fast.rpt
 build = "python3 tests/faults/crosstalk_negative.py build/dfe/crosstalk/func_slow.rpt"
 command = "python3 scripts/check_crosstalk.py build/dfe/crosstalk/func_slow.rpt build/dfe/crosstalk/func_fast.rpt build/dfe/crosstalk/shift_slow.rpt build/dfe/crosstalk/shift_fast.rpt"
 says = "FAIL func slow setup: bound slack"
+
+[[fault]]
+name = "pn511_old_generator"
+build = "python3 tests/faults/pn511_old_model.py model/dfe_model.py"
+command = "python3 model/check_model.py"
+says = "FAIL PN511 begins with the standard's 32 values"
+
+[[fault]]
+name = "pn511_old_generator_in_rtl"
+build = "python3 tests/faults/pn511_reversed.py rtl/dfe_estimator.sv"
+fails = "bench"

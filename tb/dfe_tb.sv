@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Top-level testbench of dfe: replays a reference-model case (+case=NAME) or runs a reset test (+test=NAME)
+// Top-level testbench of dfe: replays a reference-model case (+case=NAME, +cases=DIR) or runs a reset test (+test=NAME)
 module dfe_tb;
 
   localparam int EVENTS = 524288;
@@ -9,6 +9,9 @@ module dfe_tb;
   localparam longint WATCHDOG_RESET_MIN = 24000;
   localparam longint WATCHDOG_SWEEP = 40000;
   localparam int CHAIN_GAP = 24;
+  localparam int PRE_CLUSTERS = 2;
+  localparam int PRE_TAPS = 16;
+  localparam int FEEDBACK_TAPS = 64;
 
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_WRITE = 1;
@@ -87,6 +90,7 @@ module dfe_tb;
   longint      cycle_now = START_CYCLE;
   longint      watchdog_cycle = 1000;
   string       case_name = "";
+  string       case_folder = "tests/cases/";
   string       test_name = "";
   bit          replaying = 0;
   bit          registers_ready = 0;
@@ -471,6 +475,9 @@ module dfe_tb;
     rst_n = 0;
     aresetn = 0;
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    if (case_folder.len() > 0 && case_folder[case_folder.len() - 1] != "/")
+      case_folder = {case_folder, "/"};
     void'($value$plusargs("test=%s", test_name));
     if (case_name != "")
       run_case();
@@ -504,10 +511,13 @@ module dfe_tb;
     string folder;
     int file;
     longint event_cycle;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, name, "/"};
     file = $fopen({folder, "count.hex"}, "r");
+    // $finish takes effect at the end of the time step, so the run waits after a failure rather than reach its
+    // pass line
     if (file == 0) begin
       fail({"no case ", folder});
+      wait_cycles(1);
       return;
     end
     $fclose(file);
@@ -566,6 +576,68 @@ module dfe_tb;
     if (!u_axi.idle())
       fail("AXI transfers still running at the end");
     $display("%0d symbols, %0d AXI transfers, %0d cycles", u_monitor.matched, u_axi.finished, cycle_now - case_base);
+    check_echo_lags(folder);
+  endtask
+
+  // A case with lags.hex lists echo lags that the automatic placement must have covered by its end. Each offset is
+  // read back and every listed lag must lie within the taps of a pre-echo or feedback cluster.
+  task automatic check_echo_lags(input string folder);
+    int file;
+    logic [31:0] word;
+    int lags [$];
+    int feedback_first [$];
+    int pre_first [PRE_CLUSTERS];
+    int matched;
+    string holder;
+    string offsets;
+    logic [31:0] data;
+    file = $fopen({folder, "lags.hex"}, "r");
+    if (file == 0)
+      return;
+    while ($fscanf(file, "%h", word) == 1)
+      lags.push_back(int'(word));
+    $fclose(file);
+    if (lags.size() == 0) begin
+      fail({folder, "lags.hex holds no lag"});
+      wait_cycles(1);
+    end
+
+    watchdog_cycle = cycle_now + 1000;
+    read_register(ID, data);
+    clusters = int'(data[15:8]);
+    for (int cluster = 0; cluster < clusters; cluster++) begin
+      read_register(FB_OFFSET + 12'(4 * cluster), data);
+      feedback_first.push_back(int'(data));
+    end
+    for (int cluster = 0; cluster < PRE_CLUSTERS; cluster++) begin
+      read_register(PRE_OFFSET + 12'(4 * cluster), data);
+      pre_first[cluster] = int'(data);
+    end
+    offsets = "";
+    foreach (feedback_first[cluster])
+      offsets = {offsets, $sformatf("feedback %0d at %0d, ", cluster, feedback_first[cluster])};
+    foreach (pre_first[cluster])
+      offsets = {offsets, $sformatf("pre-echo %0d at %0d, ", cluster, pre_first[cluster])};
+    $display("offsets: %s", offsets.substr(0, offsets.len() - 3));
+
+    matched = 0;
+    foreach (lags[index]) begin
+      holder = "";
+      foreach (feedback_first[cluster])
+        if (lags[index] >= feedback_first[cluster] && lags[index] < feedback_first[cluster] + FEEDBACK_TAPS)
+          holder = $sformatf("feedback cluster %0d from lag %0d", cluster, feedback_first[cluster]);
+      foreach (pre_first[cluster])
+        if (lags[index] >= pre_first[cluster] && lags[index] < pre_first[cluster] + PRE_TAPS)
+          holder = $sformatf("pre-echo cluster %0d from lag %0d", cluster, pre_first[cluster]);
+      if (holder != "")
+        matched++;
+      $display("echo lag %0d: %s", lags[index], holder == "" ? "no cluster" : holder);
+    end
+    $display("FIGURE echo_lags_matched %0d", matched);
+    if (matched < lags.size()) begin
+      fail($sformatf("%0d of %0d echo lags lie under a cluster", matched, lags.size()));
+      wait_cycles(1);
+    end
   endtask
 
   task automatic finish_run(input bit throughput);
