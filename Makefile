@@ -182,8 +182,41 @@ check-cases:
 	for case in $$(ls tests/cases | grep -v README); do \
 	  cmp build/cases/$$case/timeline.hex tests/cases/$$case/timeline.hex && \
 	  cmp build/cases/$$case/expected.hex tests/cases/$$case/expected.hex && \
-	  cmp build/cases/$$case/count.hex tests/cases/$$case/count.hex || exit 1; \
+	  cmp build/cases/$$case/count.hex tests/cases/$$case/count.hex && \
+	  { [ ! -e tests/cases/$$case/truth.hex ] || cmp build/cases/$$case/truth.hex tests/cases/$$case/truth.hex; } || exit 1; \
 	done
+
+# Bench runs in the simulator beside the sign-off's. The bench's files are those of design.json.
+BENCH_FILES := tb/dfe_tb_axi_master.sv tb/dfe_tb_symbol_monitor.sv tb/dfe_tb_mbist_monitor.sv tb/dfe_tb.sv
+
+# The convergence case at the smallest, the plan and the largest size, its decisions counted against the symbols
+# sent. Every size must pass.
+SIZES ?= 3 8 10
+SIZES_SIM ?= $(DESIGN_BUILD)/sizes
+
+.PHONY: sizes
+sizes:
+	@status=0; for clusters in $(SIZES); do \
+	  log=$(SIZES_SIM)/clusters_$$clusters.log; \
+	  echo "$(SIMULATION) dfe_tb $$log ... +define+DFE_CLUSTERS=$$clusters +case=convergence"; \
+	  $(SIMULATION) dfe_tb $$log $(RTL_FILES) $(BENCH_FILES) +define+DFE_CLUSTERS=$$clusters +case=convergence \
+	    +period_ns=8.0 > /dev/null; \
+	  grep -h 'differ from the symbols sent' $$log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS $$clusters clusters"; \
+	  else grep -h 'BENCH FAIL' $$log; echo "FAIL $$clusters clusters"; status=1; fi; \
+	done; exit $$status
+
+# The reset sweep with the flops of the AXI handshake that the other clock's domain reads compared between resets
+# that fall just before and just after an edge. The comparison looks inside the design, so it stays out of the
+# sign-off's bench.
+CROSSING_SIM ?= $(DESIGN_BUILD)/crossing
+
+.PHONY: crossing
+crossing:
+	$(SIMULATION) dfe_tb $(CROSSING_SIM)/reset_sweep.log $(RTL_FILES) $(BENCH_FILES) tb/dfe_tb_crossing.sv \
+	  +test=reset_sweep +period_ns=8.0 > /dev/null || true
+	@grep -h 'edges load\|unchecked\|^BENCH' $(CROSSING_SIM)/reset_sweep.log
+	@grep -q '^BENCH PASS' $(CROSSING_SIM)/reset_sweep.log && ! grep -q 'BENCH FAIL\|unchecked' $(CROSSING_SIM)/reset_sweep.log
 
 # Placed design against the floorplan, scan and timing targets
 check-floorplan: place

@@ -74,8 +74,8 @@
       "+case=move_reset",
       "+case=registers,spacing,resets,pn_drop",
       "+case=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_min +verilator+rand+reset+1",
+      "+test=reset_min,clear_on_read,fairness +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_min,announce +verilator+rand+reset+1",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2",
       "+case=mbist",
       "+case=mbist_move",

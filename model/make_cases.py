@@ -26,6 +26,7 @@ MOVE_ECHOES = {1: 0.03, -300: 0.03, 150: 0.03, 1500: 0.12}
 PLACEMENT_ECHOES = {-190: 0.04, 50: 0.08, 100: 0.14, 180: 0.146, 188: 0.12, 300: 0.06}
 ECHO_ECHOES = {-700: 0.35, 2600: 0.45, 2630: 0.3}
 DROP_ECHOES = {1000: 0.3}
+CONVERGENCE_ECHOES = {700: 80 / 1024, -300: 50 / 1024, 2: 20 / 1024}
 
 # PN511 symbol of the pn_drop case that comes too soon
 DROP_INDEX = 200
@@ -37,7 +38,7 @@ class Stream:
     """8-VSB segments through a multipath channel, rounded to 10-bit samples."""
 
     def __init__(self, seed, echoes, length, phase=0, field_segments=(), noise=2.0, junk=False, pn_level=5,
-                 flag_lead=0, onset=0):
+                 flag_lead=0, onset=0, field_samples=(), uniform=0):
         rng = np.random.default_rng(seed)
         before = max([lag for lag in echoes if lag > 0], default=0)
         after = max([-lag for lag in echoes if lag < 0], default=0)
@@ -57,13 +58,20 @@ class Stream:
             for i in range(511):
                 if 0 <= start + i < levels.size:
                     levels[start + i] = pn[i]
+        # field syncs may also sit at any sample, off the segment grid
+        for m in field_samples:
+            start = m + before + PN_START
+            levels[start:start + 511] = pn[:levels.size - start]
 
         signal = levels.astype(float)
         # echoes may build up linearly over the first onset samples, so that the equalizer can track them
         growth = np.clip(positions / onset, 0.0, 1.0) if onset else 1.0
         for lag, gain in echoes.items():
             signal = signal + gain * growth * np.roll(levels, lag)
-        signal = 32.0 * signal + rng.normal(0.0, noise, signal.size)
+        if uniform:
+            signal = 32.0 * signal + rng.uniform(-uniform, uniform, signal.size)
+        else:
+            signal = 32.0 * signal + rng.normal(0.0, noise, signal.size)
         signal = np.clip(np.rint(signal), -512, 511).astype(np.int64)
 
         keep = slice(before, before + length)
@@ -74,6 +82,8 @@ class Stream:
             m = field * SEGMENT - phase - flag_lead
             if 0 <= m < length:
                 self.user[m] |= 2
+        for m in field_samples:
+            self.user[m] |= 2
         self.junk = rng.integers(0, 64, length) if junk else np.zeros(length, dtype=np.int64)
         self.position = 0
 
@@ -97,6 +107,7 @@ class Timeline:
         self.axi_windows = {}
         self.test_end = None
         self.lags = []
+        self.truth = False
 
     def add(self, cycle, kind, address=0, data=0, truth=None):
         assert cycle not in self.used, cycle
@@ -812,6 +823,28 @@ def case_pn_drop(clusters):
     return timeline
 
 
+def case_convergence(clusters):
+    # Every setting keeps its reset value. The requests cover the echoes at +700 and -300 at the first two commit
+    # points, and the bench counts the decisions that differ from the symbols sent, which does not depend on the
+    # number of clusters.
+    flags = (1100, 18600)
+    commit_two = flags[1] + model.COMMIT_DISTANCE
+    length = commit_two + 1024 + 5000
+    stream = Stream(21, CONVERGENCE_ECHOES, length, field_samples=flags, uniform=3)
+    timeline = Timeline(stream)
+    timeline.truth = True
+
+    timeline.samples(1500)
+    timeline.write(FB_OFFSET, 692, at=timeline.now + 1)
+    timeline.write(PRE_OFFSET, -304 & 0xFFFFFFFF, at=timeline.now + 2)
+    timeline.samples(commit_two + 1000 - stream.position)
+    for address in (MOVES, PENDING, FB_OFFSET, PRE_OFFSET):
+        timeline.read(address, at=timeline.now + 1)
+    timeline.samples(length - stream.position)
+    timeline.end()
+    return timeline
+
+
 # rst_n falls once in every cycle from the one after the start is sampled to the one after the first element
 ABORT_OFFSETS = range(1, 259)
 
@@ -861,6 +894,7 @@ CASES = [
     ("mbist_abort", case_mbist_abort),
     ("echo", case_echo),
     ("pn_drop", case_pn_drop),
+    ("convergence", case_convergence),
 ]
 
 
@@ -909,10 +943,10 @@ def build(name, maker, clusters):
     for number, event in enumerate(events):
         if event.kind == READ:
             event.data = run.reads[number]
-    return events, run, good, timeline.lags
+    return events, run, good, timeline
 
 
-def write_case(folder, events, run, lags):
+def write_case(folder, events, run, lags, truth):
     os.makedirs(folder, exist_ok=True)
     lines = []
     previous = 0
@@ -943,6 +977,14 @@ def write_case(folder, events, run, lags):
     elif os.path.exists(path):
         os.remove(path)
 
+    # decision index of each symbol as sent, for a case whose decisions the bench counts
+    path = os.path.join(folder, "truth.hex")
+    if truth:
+        with open(path, "w") as handle:
+            handle.write("".join(f"{symbol.truth:x}\n" for symbol in run.symbols))
+    elif os.path.exists(path):
+        os.remove(path)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -957,9 +999,9 @@ def main():
     for name, maker in CASES:
         if arguments.only and name not in arguments.only:
             continue
-        events, run, fine, lags = build(name, maker, arguments.clusters)
+        events, run, fine, timeline = build(name, maker, arguments.clusters)
         good = good and fine
-        write_case(os.path.join(arguments.out, name), events, run, lags)
+        write_case(os.path.join(arguments.out, name), events, run, timeline.lags, timeline.truth)
         cycles = events[-1].cycle + events[-1].data
         total += cycles
         if arguments.quiet:

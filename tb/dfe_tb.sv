@@ -6,8 +6,13 @@ module dfe_tb;
   localparam int EVENTS = 524288;
   localparam int START_CYCLE = -15;
   localparam int MIN_RESET = 8;
-  localparam longint WATCHDOG_RESET_MIN = 24000;
-  localparam longint WATCHDOG_SWEEP = 40000;
+  localparam longint WATCHDOG_RESET_MIN = 26000;
+  localparam longint WATCHDOG_SWEEP = 90000;
+  localparam longint WATCHDOG_SHORT = 20000;
+  localparam longint WATCHDOG_COMMIT = 200000;
+  localparam int SPACING = 11;
+  localparam int COMMIT_DISTANCE = 16384;
+  localparam real AT_DRIVE_POINT = 100.0;
   localparam int CHAIN_GAP = 24;
   localparam int PRE_CLUSTERS = 2;
   localparam int PRE_TAPS = 16;
@@ -38,12 +43,14 @@ module dfe_tb;
   localparam logic [11:0] STATUS = 12'h018;
   localparam logic [11:0] DROPPED = 12'h01C;
   localparam logic [11:0] SYNC_IGNORED = 12'h020;
+  localparam logic [11:0] MOVES = 12'h024;
   localparam logic [11:0] PENDING = 12'h028;
   localparam logic [11:0] FB_OFFSET = 12'h040;
   localparam logic [11:0] PRE_OFFSET = 12'h080;
   localparam logic [11:0] COEF_SELECT = 12'h100;
   localparam logic [11:0] COEF_DATA = 12'h104;
   localparam logic [11:0] MBIST_CONTROL = 12'h200;
+  localparam logic [11:0] MBIST_STATUS = 12'h204;
 
   // registers that the reset tests set, with their reset and test values
   localparam int CHECKED = 7;
@@ -92,6 +99,7 @@ module dfe_tb;
   string       case_name = "";
   string       case_folder = "tests/cases/";
   string       test_name = "";
+  int          own_tests = 0;
   bit          replaying = 0;
   bit          registers_ready = 0;
   int          outcomes [4] = '{0, 0, 0, 0};
@@ -118,14 +126,33 @@ module dfe_tb;
   // own sample stream
   bit          stream_on = 0;
   bit          stream_drops = 0;
-  bit          stream_field_sync = 0;
+  bit          stream_steady = 0;
+  longint      field_sync_sample = -1;
   longint      next_regular = 0;
   longint      early_cycle = -1;
   int          offered = 0;
+  longint      offered_cycle = 0;
   longint      burst [$];
   logic [31:0] random_state = 32'h2545_F491;
 
+  // AXI latencies from the push of a transfer at a drive point in the high half of aclk
+  int          read_latency = 0;
+  int          write_latency = 0;
+
+  // Flops of the AXI handshake that the other clock's domain reads, as loaded at the edge that starts cycle
+  // crossing_cycle: {request, request_write, request_address, request_data, request_strobe} on aclk, then
+  // {acknowledge, response_data} on clk. A bench with tb/dfe_tb_crossing.sv fills them in.
+  longint      crossing_cycle = -1;
+  bit          crossing_seen = 0;
+  logic [80:0] crossing_loaded;
+  int          crossing_misses = 0;
+
+  // other sizes for make sizes
+`ifdef DFE_CLUSTERS
+  dfe #(.CLUSTERS(`DFE_CLUSTERS)) dut (
+`else
   dfe dut (
+`endif
     .clk            (clk),
     .aclk           (aclk),
     .rst_n          (rst_n),
@@ -320,7 +347,8 @@ module dfe_tb;
     endcase
   endtask
 
-  // Samples near the 8-VSB levels, mostly 11 or 12 cycles apart, now and then one too soon (dropped) or a pause.
+  // Samples near the 8-VSB levels, mostly 11 or 12 cycles apart, now and then one too soon (dropped) or a pause;
+  // a steady stream is 11 cycles apart throughout.
   task automatic drive_stream();
     logic [31:0] draw;
     int level;
@@ -335,17 +363,21 @@ module dfe_tb;
       s_axis_tuser = 2'b00;
       if (offered % 400 == 7)
         s_axis_tuser = 2'b01;
-      if (stream_field_sync && offered == 100)
+      if (offered == field_sync_sample)
         s_axis_tuser = 2'b10;
       offered++;
+      offered_cycle = cycle_now;
       case (draw[12:8]) inside
         [0:19]:  spacing = 11;
         [20:27]: spacing = 12;
         [28:30]: spacing = 13 + int'(draw[14:13]);
         default: spacing = 40;
       endcase
-      next_regular = cycle_now + spacing;
+      next_regular = cycle_now + (stream_steady ? SPACING : spacing);
       early_cycle = (stream_drops && draw[19:16] == 0) ? cycle_now + 1 + (int'(draw[25:22]) % 10) : -1;
+      // a steady stream drops every fifth sample, 3 cycles after the one before
+      if (stream_steady)
+        early_cycle = stream_drops && offered % 5 == 0 ? cycle_now + 3 : -1;
     end else if (cycle_now == early_cycle) begin
       s_axis_tvalid = 1;
     end
@@ -481,17 +513,316 @@ module dfe_tb;
     void'($value$plusargs("test=%s", test_name));
     if (case_name != "")
       run_case();
-    else if (test_name == "reset_min")
-      run_reset_min();
-    else if (test_name == "reset_sweep")
-      run_reset_sweep(1, 1);
-    else if (test_name == "reset_sweep_read")
-      run_reset_sweep(1, 0);
-    else if (test_name == "reset_sweep_write")
-      run_reset_sweep(0, 1);
+    else if (test_name != "")
+      run_tests();
     else
-      fail("give +case=NAME[,NAME...] or +test=reset_min, reset_sweep, reset_sweep_read or reset_sweep_write");
+      fail("give +case=NAME[,NAME...] or +test=NAME[,NAME...]");
   end
+
+  // Own tests, given as a list with commas; both resets separate one test from the next.
+  task automatic run_tests();
+    int from = 0;
+    string name;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        name = test_name.substr(from, index - 1);
+        from = index + 1;
+        case (name)
+          "reset_min": run_reset_min();
+          "reset_sweep": run_reset_sweep(1, 1);
+          "reset_sweep_read": run_reset_sweep(1, 0);
+          "reset_sweep_write": run_reset_sweep(0, 1);
+          "announce": run_announce();
+          "clear_on_read": run_clear_on_read();
+          "fairness": run_fairness();
+          default: begin
+            fail({"no test ", name, ": reset_min, reset_sweep, reset_sweep_read, reset_sweep_write, announce, ",
+                  "clear_on_read or fairness"});
+            wait_cycles(1);
+          end
+        endcase
+      end
+    wait_cycles(40);
+    $display("%0d cycles", cycle_now);
+    finish_run(0);
+  endtask
+
+  // Latency from the push of a transfer at a drive point in the high half of aclk to its last handshake, slave idle
+  task automatic probe_latency(input bit write, input logic [11:0] address, input logic [31:0] data, output int latency);
+    longint launch;
+    int tag;
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    u_axi.push(write, address, data, 4'hF, 0, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    if (u_axi.lost[tag])
+      fail($sformatf("probe of 0x%03h lost", address));
+    latency = int'(u_axi.last_taken[tag] - launch);
+  endtask
+
+  // Offset writes that meet the commit point of their own cluster, with CONTROL = 3 and samples 11 cycles apart.
+  // Feedback cluster 1 has a request pending, and another write to it ends its last handshake a number of clk
+  // edges from the edge that accepts sample k_c - 1. Answered OKAY, it must commit at this commit point or stay
+  // pending and commit at the next, never be lost. Each offset takes a commit point, so the offsets from
+  // +announce_from to +announce_to are bisected between the last that commits at once and the first that waits,
+  // or swept one by one with +announce_every. A write to cluster 2 at the first that waits follows.
+  task automatic run_announce();
+    int first = -14;
+    int last = 10;
+    bit every = $test$plusargs("announce_every");
+    int low;
+    int high;
+    int offset;
+    int round = 0;
+    int moves = 0;
+    logic [31:0] waiting;
+    logic [31:0] value;
+    logic [31:0] feedback_one;
+    logic [31:0] feedback_two;
+    logic [31:0] pending;
+    string swept = "";
+    void'($value$plusargs("announce_from=%d", first));
+    void'($value$plusargs("announce_to=%d", last));
+    start_own_test(WATCHDOG_COMMIT * (every ? last - first + 4 : $clog2(last - first + 3) + 3));
+
+    write_register(CONTROL, 3);
+    waiting = 1000;
+    probe_latency(1, FB_OFFSET + 12'h4, waiting, write_latency);
+    expect_register(PENDING, 2, "PENDING after FB_OFFSET[1] <- 1000");
+    stream_steady = 1;
+    next_regular = cycle_now + 3;
+    stream_on = 1;
+    field_sync_sample = 1100;
+    wait_cycles(SPACING * 2);
+
+    low = first - 1;
+    high = last + 1;
+    offset = first - 1;
+    while (every ? offset < last : high - low > 1) begin
+      offset = every ? offset + 1 : (low + high) / 2;
+      value = 32'(2000 + 8 * round);
+      announce_round(1, offset, value, feedback_one, feedback_two, pending);
+      moves++;
+      swept = {swept, $sformatf(" %0d", offset)};
+      if (feedback_one === value && pending === 0) begin
+        $display("announce: FB_OFFSET[1] <- %0d %0d edges from sample k_c - 1 commits at once", value, offset);
+        if (offset > low)
+          low = offset;
+        waiting = 32'(1000 + 8 * round);
+        write_register(FB_OFFSET + 12'h4, waiting);
+      end else if (feedback_one === waiting && pending === 2) begin
+        $display("announce: FB_OFFSET[1] <- %0d %0d edges from sample k_c - 1 waits for the next commit point", value,
+                 offset);
+        if (offset < high)
+          high = offset;
+        waiting = value;
+      end else begin
+        fail({$sformatf("FB_OFFSET[1] <- %0d with its last handshake %0d clk edges from the edge that accepts ", value,
+                        offset),
+              $sformatf("sample k_c - 1: after the commit FB_OFFSET[1] reads %0d and PENDING 0x%0h; ", feedback_one,
+                        pending),
+              $sformatf("a write answered OKAY must commit at this commit point (%0d, PENDING 0) ", value),
+              $sformatf("or wait for the next (%0d, PENDING 0x2)", waiting)});
+      end
+      round++;
+    end
+    $display("announce: offsets swept:%s; the last committing at once %s, the first waiting %s", swept,
+             low >= first ? $sformatf("%0d", low) : "none", high <= last ? $sformatf("%0d", high) : "none");
+
+    // a request for another cluster at the same point waits behind cluster 1's
+    offset = high <= last ? high : last;
+    announce_round(2, offset, 3000, feedback_one, feedback_two, pending);
+    moves++;
+    if (feedback_one !== waiting || feedback_two !== 176 || pending !== 4)
+      fail({$sformatf("FB_OFFSET[2] <- 3000 %0d edges from sample k_c - 1 with FB_OFFSET[1] <- %0d pending: ", offset,
+                      waiting),
+            $sformatf("after the commit FB_OFFSET[1] reads %0d, FB_OFFSET[2] %0d and PENDING 0x%0h, ", feedback_one,
+                      feedback_two, pending),
+            $sformatf("expected %0d, 176 and 0x4: requests for other clusters wait", waiting)});
+    announce_round(-1, 0, 0, feedback_one, feedback_two, pending);
+    moves++;
+    if (feedback_two !== 3000 || pending !== 0)
+      fail($sformatf("at the next commit point FB_OFFSET[2] reads %0d and PENDING 0x%0h, expected 3000 and 0",
+                     feedback_two, pending));
+    $display("announce: FB_OFFSET[2] <- 3000 at the same point waits and commits at the next commit point");
+
+    // a read of MOVES that aresetn cuts
+    probe_latency(0, ID, 0, read_latency);
+    check_cut_read(MOVES, 3.0, 32'h001F_FFFF, {11'd0, 5'd2, 16'(moves)});
+    $display("announce: %0d commit points, %0d cycles", moves, cycle_now);
+  endtask
+
+  // One commit point. The field sync goes on a sample at least 1,100 after the last commit point, chosen so that the
+  // edge that accepts sample k_c - 1 lies offset edges after an aclk edge, and a write to feedback cluster `cluster`
+  // (none below 0) ends its last handshake there. Both feedback offsets and PENDING are read after the commit.
+  task automatic announce_round(input int cluster, input int offset, input logic [31:0] value,
+                                output logic [31:0] feedback_one, output logic [31:0] feedback_two,
+                                output logic [31:0] pending);
+    longint field;
+    longint accept;
+    int tag;
+    field = field_sync_sample;
+    accept = offered_cycle + SPACING * (field - offered + 1) + SPACING * (COMMIT_DISTANCE - 1) + 1;
+    if ((accept + offset) % 2 != 0) begin
+      field++;
+      accept += SPACING;
+    end
+    field_sync_sample = field;
+    if (cluster >= 0) begin
+      wait_cycle(accept + offset - write_latency);
+      u_axi.push(1, FB_OFFSET + 12'(4 * cluster), value, 4'hF, 0, 0, CHECK_OKAY, tag);
+      wait_operation(tag);
+      if (u_axi.lost[tag] || u_axi.last_taken[tag] != accept + offset)
+        fail($sformatf("the write to FB_OFFSET[%0d] ended its last handshake in cycle %0d, not %0d", cluster,
+                       u_axi.last_taken[tag], accept + offset));
+    end
+    wait_cycle(accept + SPACING + 30 * SPACING);
+    read_register(FB_OFFSET + 12'h4, feedback_one);
+    read_register(FB_OFFSET + 12'h8, feedback_two);
+    read_register(PENDING, pending);
+    field_sync_sample = field + COMMIT_DISTANCE + 1100;
+  endtask
+
+  // A read of a clear-on-read register whose response aresetn cuts, falling delay ns after the address handshake,
+  // then a read after the release. Together they must return count, the second alone when the first is lost.
+  task automatic check_cut_read(input logic [11:0] address, input real delay, input logic [31:0] mask,
+                                input logic [31:0] count);
+    longint launch;
+    longint release_cycle;
+    int tag;
+    logic [31:0] first;
+    logic [31:0] second;
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    schedule_resets(0, 1, launch + read_latency + 1, 0, MIN_RESET, release_cycle);
+    fall_after(0, 1, (read_latency - 0.5) * period_ns + delay);
+    u_axi.push(0, address, 0, 4'hF, 0, 0, CHECK_NONE, tag);
+    wait_operation(tag);
+    if (u_axi.address_cycle[tag] != launch + read_latency)
+      fail($sformatf("the read of 0x%03h took its address in cycle %0d, not %0d", address, u_axi.address_cycle[tag],
+                     launch + read_latency));
+    first = u_axi.lost[tag] ? 0 : u_axi.read_data[tag] & mask;
+    wait_cycle(release_cycle + 2);
+    read_register(address, second);
+    second &= mask;
+    if ((u_axi.lost[tag] ? second : first) !== count || (!u_axi.lost[tag] && second !== 0))
+      fail({$sformatf("0x%03h read after a read of it that aresetn cut %.0f ns after its address handshake ", address,
+                      delay),
+            $sformatf("(%s) returns 0x%0h, expected 0x%0h: ", u_axi.lost[tag] ? "lost" : $sformatf("returned 0x%0h", first),
+                      second, u_axi.lost[tag] ? count : 0),
+            "a read whose response is lost must not clear what it did not return"});
+  endtask
+
+  // Clear-on-read registers under reads that aresetn cuts 1 to 7 ns after their address handshake: DROPPED from
+  // samples dropped, SYNC_IGNORED from field syncs in the first 1,024 samples and STATUS[2] from clamped offset
+  // writes. Then a drop in each cycle around a read of DROPPED, which must count once, to that read or the next.
+  task automatic run_clear_on_read();
+    longint dropped_base;
+    int ignored = 0;
+    longint launch;
+    int response_offset;
+    int tag;
+    logic [31:0] first;
+    logic [31:0] second;
+    int switched = -3;
+    start_own_test(WATCHDOG_SHORT);
+    dropped_base = u_monitor.dropped;
+    probe_latency(0, ID, 0, read_latency);
+    stream_steady = 1;
+    next_regular = cycle_now + 3;
+    stream_on = 1;
+
+    for (int delay = 1; delay <= 7; delay++) begin
+      stream_drops = 1;
+      wait_cycles(SPACING * 10);
+      stream_drops = 0;
+      field_sync_sample = offered + 1;
+      ignored++;
+      write_register(FB_OFFSET, 0);
+      wait_cycles(40);
+      check_cut_read(DROPPED, delay, 32'hFFFF, 32'(u_monitor.dropped - dropped_base));
+      dropped_base = u_monitor.dropped;
+      check_cut_read(SYNC_IGNORED, delay, 32'hFFFF, 32'(ignored));
+      ignored = 0;
+      check_cut_read(STATUS, delay, 4, 4);
+    end
+    $display("clear-on-read: DROPPED, SYNC_IGNORED and STATUS[2] kept through reads cut by aresetn 1 to 7 ns after the address");
+
+    // one drop a read, from 2 edges before its address handshake to 2 edges after its response
+    stream_on = 0;
+    wait_cycles(40);
+    align_to_aclk();
+    launch = cycle_now;
+    u_axi.push(0, DROPPED, 0, 4'hF, 0, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    response_offset = int'(u_axi.response_cycle[tag] - launch) - read_latency;
+    for (int after = -2; after <= response_offset + 2; after++) begin
+      wait_axi_idle();
+      wait_cycles(20);
+      align_to_aclk();
+      launch = cycle_now + 4;
+      burst.push_back(launch + read_latency + after - 4);
+      burst.push_back(launch + read_latency + after - 1);
+      wait_cycle(launch);
+      u_axi.push(0, DROPPED, 0, 4'hF, 0, 0, CHECK_OKAY, tag);
+      wait_operation(tag);
+      first = u_axi.read_data[tag];
+      wait_cycles(10);
+      read_register(DROPPED, second);
+      if (first + second != 1 || (switched > -3 && first != 0))
+        fail({$sformatf("a drop %0d edges after the address handshake of a read of DROPPED counts %0d times ", after,
+                        first),
+              $sformatf("to that read and %0d times to the next; ", second),
+              "an event in the cycle of a read counts towards the next read, and so does a later one"});
+      if (second == 1 && switched == -3)
+        switched = after;
+    end
+    $display("clear-on-read: a drop up to %0d edges after the address handshake of a read of DROPPED counts to it, %s",
+             switched - 1, "later ones to the next read");
+  endtask
+
+  // A write presented 4 clk edges after the first of back-to-back reads, with its channels in each order, then a
+  // read among back-to-back writes. With a write and a read both waiting the slave serves them in turn, so the
+  // waiting transfer must be answered before the second transfer of the train after it is presented.
+  task automatic run_fairness();
+    start_own_test(WATCHDOG_SHORT);
+    for (int order = 0; order < 3; order++)
+      meet_train(0, MBIST_STATUS, 1, MU_FB, TEST_VALUE[2], order);
+    meet_train(1, MU_FF, 0, MU_FB, TEST_VALUE[2], 0);
+  endtask
+
+  task automatic meet_train(input bit train_write, input logic [11:0] train_address, input bit write,
+                            input logic [11:0] address, input logic [31:0] data, input int order);
+    int tag;
+    int served = 0;
+    string what;
+    what = $sformatf("%s of 0x%03h (order %0d) among back-to-back %ss of 0x%03h", write ? "write" : "read", address, order,
+                     train_write ? "write" : "read", train_address);
+    wait_axi_idle();
+    align_to_aclk();
+    u_axi.train_write = train_write;
+    u_axi.train_address = train_address;
+    u_axi.train_data = RESET_VALUE[1];
+    u_axi.train_answers.delete();
+    u_axi.train_left = 60;
+    wait_cycles(4);
+    u_axi.push(write, address, data, 4'hF, order, 0, write ? CHECK_OKAY : CHECK_DATA, tag);
+    wait_operation(tag);
+    u_axi.train_left = 0;
+    foreach (u_axi.train_answers[index])
+      if (u_axi.train_answers[index] > u_axi.present_cycle[tag] && u_axi.train_answers[index] < u_axi.response_cycle[tag])
+        served++;
+    if (served > 1)
+      fail({$sformatf("%s, presented in cycle %0d: %0d of the train were answered before its response ", what,
+                      u_axi.present_cycle[tag], served),
+            $sformatf("in cycle %0d; with a write and a read both waiting the slave serves them in turn, ",
+                      u_axi.response_cycle[tag]),
+            "so a waiting transfer comes after at most one more of the other kind"});
+    else
+      $display("fairness: %s answered after %0d of the train", what, served);
+  endtask
 
   // Replay of reference-model cases, given as a list with commas. Both resets separate one case from the next as
   // at power-up, and the next case counts its cycles from case_base.
@@ -543,6 +874,14 @@ module dfe_tb;
     $readmemh({folder, "timeline.hex"}, timeline, 0, event_count - 1);
     if (u_monitor.expected_count > 0)
       $readmemh({folder, "expected.hex"}, u_monitor.expected, 0, u_monitor.expected_count - 1);
+    file = $fopen({folder, "truth.hex"}, "r");
+    u_monitor.truth_given = file != 0;
+    u_monitor.wrong = 0;
+    u_monitor.wrong_last = 0;
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "truth.hex"}, u_monitor.truth, 0, u_monitor.expected_count - 1);
+    end
 
     event_cycle = case_base;
     for (int index = 0; index < event_count; index++) begin
@@ -577,6 +916,23 @@ module dfe_tb;
       fail("AXI transfers still running at the end");
     $display("%0d symbols, %0d AXI transfers, %0d cycles", u_monitor.matched, u_axi.finished, cycle_now - case_base);
     check_echo_lags(folder);
+    if (u_monitor.truth_given)
+      count_wrong_decisions();
+  endtask
+
+  // A case with truth.hex lists the symbols sent, and none of the last decisions may differ from them.
+  task automatic count_wrong_decisions();
+    logic [31:0] data;
+    read_register(ID, data);
+    $display("%0d feedback clusters: %0d of the last %0d decisions differ from the symbols sent, %0d of all %0d",
+             data[15:8], u_monitor.wrong_last, u_monitor.TRUTH_LAST, u_monitor.wrong, u_monitor.matched);
+    if (u_monitor.wrong_last > 0) begin
+      fail({$sformatf("%0d of the last %0d decisions are wrong with %0d feedback clusters: ", u_monitor.wrong_last,
+                      u_monitor.TRUTH_LAST, data[15:8]),
+            "from its reset settings the equalizer must converge at every accepted size on a channel that the plan ",
+            "size equalizes"});
+      wait_cycles(1);
+    end
   endtask
 
   // A case with lags.hex lists echo lags that the automatic placement must have covered by its end. Each offset is
@@ -655,17 +1011,32 @@ module dfe_tb;
     $finish;
   endtask
 
-  // own tests start from the shortest reset of both, then check registers, AXI and symbols from the samples offered
+  // Own tests start from the shortest reset of both, then check registers, AXI and symbols from the samples offered.
+  // A later test in a list starts after both resets again.
   task automatic start_own_test(input longint watchdog);
-    watchdog_cycle = watchdog;
-    reset_end = START_CYCLE + MIN_RESET;
-    channel_reset_end = START_CYCLE + MIN_RESET;
-    u_monitor.mode = u_monitor.MODE_PREDICT;
-    wait_cycle(START_CYCLE + MIN_RESET);
-    u_monitor.checking = 1;
-    u_axi.checking = 1;
-    u_mbist.checking = 1;
-    wait_cycle(0);
+    longint release_cycle;
+    if (own_tests++ == 0) begin
+      reset_end = START_CYCLE + MIN_RESET;
+      channel_reset_end = START_CYCLE + MIN_RESET;
+      u_monitor.mode = u_monitor.MODE_PREDICT;
+      wait_cycle(START_CYCLE + MIN_RESET);
+      u_monitor.checking = 1;
+      u_axi.checking = 1;
+      u_mbist.checking = 1;
+      wait_cycle(0);
+    end else begin
+      stream_on = 0;
+      wait_axi_idle();
+      wait_cycles(40);
+      schedule_resets(1, 1, cycle_now + 1, 0, MIN_RESET, release_cycle);
+      wait_cycle(release_cycle + 15);
+    end
+    watchdog_cycle = cycle_now + watchdog;
+    stream_drops = 0;
+    stream_steady = 0;
+    field_sync_sample = -1;
+    offered = 0;
+    registers_ready = 0;
     check_identity();
   endtask
 
@@ -720,7 +1091,7 @@ module dfe_tb;
 
     // stream with drops, a field sync too early to take, and segment syncs
     stream_drops = 1;
-    stream_field_sync = 1;
+    field_sync_sample = 100;
     next_regular = cycle_now + 5;
     stream_on = 1;
     wait_cycles(300);
@@ -786,26 +1157,64 @@ module dfe_tb;
     expect_register(DROPPED, 1, "DROPPED after samples at the release of rst_n");
     $display("samples at the release of rst_n: taken from the third edge on");
 
-    wait_cycles(40);
-    $display("%0d cycles", cycle_now);
-    finish_run(0);
+    // rst_n falls 1 ns after an aclk edge with the slave idle, as a read and then a write are presented
+    present_in_reset(0, DROPPED, 0);
+    present_in_reset(1, MU_FB, TEST_VALUE[2]);
+    expect_register(MU_FB, TEST_VALUE[2], "MU_FB after a write held off by rst_n");
+    $display("a read and a write presented as rst_n falls: taken after its release");
+  endtask
+
+  // Resets delay ns from now, off the drive points; a schedule must hold them from its next drive point on.
+  task automatic fall_after(input bit datapath, input bit channel, input real delay);
+    fork
+      begin
+        #(delay);
+        if (datapath)
+          rst_n = 0;
+        if (channel)
+          aresetn = 0;
+      end
+    join_none
+  endtask
+
+  // A transfer presented as rst_n falls must wait until the release has passed the synchronizers (the master's
+  // ready check), and then complete.
+  task automatic present_in_reset(input bit write, input logic [11:0] address, input logic [31:0] data);
+    longint release_cycle;
+    int tag;
+    wait_axi_idle();
+    align_to_aclk();
+    schedule_resets(1, 0, cycle_now + 2, 0, MIN_RESET, release_cycle);
+    fall_after(1, 0, 1.5 * period_ns + 1.0);
+    u_axi.push(write, address, data, 4'hF, 0, 0, CHECK_NONE, tag);
+    wait_operation(tag);
+    if (u_axi.lost[tag] || u_axi.response[tag] !== OKAY || (!write && u_axi.read_data[tag] !== data))
+      fail($sformatf("%s of 0x%03h presented as rst_n fell answered %0d with 0x%08h, expected OKAY after the release",
+                     write ? "write" : "read", address, u_axi.response[tag], u_axi.read_data[tag]));
   endtask
 
   // A reset pulse at every clk cycle from the address handshake of one transfer until its response, over a read,
   // a write or a read and then a write.
   task automatic run_reset_sweep(input bit read, input bit write);
-    start_own_test(WATCHDOG_SWEEP * (int'(read) + int'(write)));
+    start_own_test(WATCHDOG_SWEEP * (int'(read) + 2 * int'(write)));
     stream_drops = 1;
     next_regular = cycle_now + 3;
     stream_on = 1;
+    crossing_misses = 0;
+    if (read)
+      sweep_edges(0, 0);
+    if (write) begin
+      sweep_edges(1, 0);
+      sweep_edges(1, 1);
+    end
+    if (crossing_misses > 0)
+      fail($sformatf("%0d edges where a flop read in the other clock's domain loads differently with the reset before and after them",
+                     crossing_misses));
     if (read)
       sweep_transfer(0);
     if (write)
       sweep_transfer(1);
     stream_on = 0;
-    wait_cycles(40);
-    $display("%0d cycles", cycle_now);
-    finish_run(0);
   endtask
 
   task automatic sweep_transfer(input bit write);
@@ -835,6 +1244,69 @@ module dfe_tb;
              iterations, transfer, cycle_now, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
   endtask
 
+  // Resets within 1 ns of each edge from the last handshake of a transfer to 4 edges later: before it, at it and
+  // after it. "At" is 10 ps either side, because a zero-delay simulation orders the events of one instant at will. A
+  // flop that the other clock's domain reads must load the same at that edge whichever side of it the reset falls,
+  // or a reset there could leave it half loaded. The flops on aclk are held to aresetn and those on clk to rst_n, the
+  // reset that clears their own side.
+  task automatic sweep_edges(input bit write, input int order);
+    real shifts [6] = '{-0.75, -0.25, -0.01, 0.01, 0.25, 0.75};
+    int kinds [2] = '{2, 1};
+    int last_offset;
+    int tag;
+    longint launch;
+    logic [80:0] mask;
+    logic [80:0] reference;
+    real reference_shift;
+    bit aclk_side;
+    int misses = crossing_misses;
+    string transfer = write ? $sformatf("write (order %0d)", order) : "read";
+    set_test_values();
+    registers_ready = 1;
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    u_axi.push(write, MU_FB, write ? SWEEP_VALUE : 0, 4'hF, order, 0, CHECK_NONE, tag);
+    wait_operation(tag);
+    last_offset = int'(u_axi.last_taken[tag] - launch);
+
+    foreach (kinds[kind]) begin
+      aclk_side = kinds[kind] == 2;
+      mask = aclk_side ? {{48{1'b1}}, 33'd0} : {48'd0, {33{1'b1}}};
+      for (int offset = last_offset + 4; offset >= last_offset; offset--) begin
+        foreach (shifts[index]) begin
+          crossing_seen = 0;
+          sweep_once(write, kinds[kind], offset, order, shifts[index]);
+          if (!crossing_seen)
+            continue;
+          if (index == 0) begin
+            reference = crossing_loaded;
+            reference_shift = shifts[index];
+          end else if ((crossing_loaded & mask) !== (reference & mask)) begin
+            $display("BENCH FAIL: cycle %0d: %s near the edge %0d cycles into a %s: %s with the reset %.2f ns from the edge, %s",
+                     cycle_now, aclk_side ? "aresetn" : "rst_n", offset, transfer, crossing_fields(reference, aclk_side),
+                     reference_shift, {$sformatf("%s with it %.2f ns from it; ", crossing_fields(crossing_loaded, aclk_side),
+                                                 shifts[index]),
+                                       "a flop read in the other clock's domain must load the same whichever side of an ",
+                                       "edge a reset falls, or it can be left half loaded"});
+            crossing_misses++;
+            break;
+          end
+        end
+      end
+    end
+    $display("%s: resets within 1 ns of the edges %0d to %0d cycles after the push, %s", transfer, last_offset,
+             last_offset + 4, crossing_seen ? $sformatf("%0d edges load differently", crossing_misses - misses) :
+             "flops read across the clock domains unchecked without tb/dfe_tb_crossing.sv");
+  endtask
+
+  function automatic string crossing_fields(input logic [80:0] loaded, input bit aclk_side);
+    if (aclk_side)
+      return $sformatf("request %b, request_write %b, request_address 0x%03h, request_data 0x%08h, request_strobe 0x%h",
+                       loaded[80], loaded[79], loaded[78:69], loaded[68:37], loaded[36:33]);
+    return $sformatf("acknowledge %b, response_data 0x%08h", loaded[32], loaded[31:0]);
+  endfunction
+
   task automatic probe_transfer(input bit write, output int first_offset, output int last_offset);
     longint launch;
     int tag;
@@ -858,14 +1330,18 @@ module dfe_tb;
     registers_ready = 1;
   endtask
 
-  // kind: 1 rst_n, 2 aresetn, 3 both
-  task automatic sweep_once(input bit write, input int kind, input int offset, input int order);
+  // kind: 1 rst_n, 2 aresetn, 3 both. The resets fall at the drive point of cycle launch + offset, or shift ns from
+  // the edge that starts that cycle.
+  task automatic sweep_once(input bit write, input int kind, input int offset, input int order,
+                            input real shift = AT_DRIVE_POINT);
     bit datapath;
     bit channel;
+    bit fine = shift != AT_DRIVE_POINT;
     int skew;
     longint launch;
     longint release_cycle;
     longint first_reset;
+    longint datapath_fall;
     int tag;
     int check_tag;
     bit cleared;
@@ -884,14 +1360,19 @@ module dfe_tb;
       3: skew = 3;
       default: skew = -5;
     endcase
-    if (kind != 3)
+    if (kind != 3 || fine)
       skew = 0;
-    what = $sformatf("%s reset %0d cycles into a %s (skew %0d, order %0d)", reset_name, offset, transfer, skew, order);
+    what = fine ? $sformatf("%s reset %.2f ns from the edge %0d cycles into a %s (order %0d)", reset_name, shift, offset,
+                            transfer, order) :
+                  $sformatf("%s reset %0d cycles into a %s (skew %0d, order %0d)", reset_name, offset, transfer, skew, order);
 
+    // the last write and read before the swept transfer are always the same
     if (!registers_ready)
       set_test_values();
-    else if (write)
+    if (write || fine)
       write_register(MU_FB, TEST_VALUE[2]);
+    if (fine)
+      read_register(ID, data);
     registers_ready = !datapath;
 
     wait_axi_idle();
@@ -899,6 +1380,15 @@ module dfe_tb;
     launch = cycle_now;
     schedule_resets(datapath, channel, launch + offset, skew, MIN_RESET, release_cycle);
     first_reset = launch + offset;
+    datapath_fall = reset_start;
+    if (fine) begin
+      fall_after(datapath, channel, (offset - 0.5) * period_ns + shift);
+      crossing_cycle = launch + offset;
+      if (shift < 0) begin
+        first_reset--;
+        datapath_fall--;
+      end
+    end
     u_axi.push(write, MU_FB, write ? SWEEP_VALUE : 0, 4'hF, write ? order : 0, 3, CHECK_NONE, tag);
     wait_cycle(release_cycle);
     u_axi.push(0, MU_FB, 0, 4'hF, 0, 0, CHECK_NONE, check_tag);
@@ -921,7 +1411,7 @@ module dfe_tb;
         fail({what, ": transfer answered before the reset was not OKAY"});
       if (!write && u_axi.read_data[tag] !== TEST_VALUE[2])
         fail($sformatf("%s: read returned 0x%08h before the reset", what, u_axi.read_data[tag]));
-    end else if (datapath && u_axi.address_cycle[tag] <= reset_start + u_axi.RESET_TAKE_CYCLES) begin
+    end else if (datapath && u_axi.first_taken[tag] >= 0 && u_axi.first_taken[tag] <= datapath_fall) begin
       outcomes[1]++;
       if (u_axi.response[tag] !== OKAY && u_axi.response[tag] !== SLVERR)
         fail({what, ": transfer cut by rst_n not answered OKAY or SLVERR"});

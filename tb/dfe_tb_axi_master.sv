@@ -60,6 +60,9 @@ module dfe_tb_axi_master (
   logic [1:0]  response [OPERATIONS];
   logic [31:0] read_data [OPERATIONS];
   longint      address_cycle [OPERATIONS];
+  longint      first_taken [OPERATIONS];
+  longint      last_taken [OPERATIONS];
+  longint      present_cycle [OPERATIONS];
   longint      response_cycle [OPERATIONS];
 
   int          waiting [$];
@@ -77,7 +80,7 @@ module dfe_tb_axi_master (
   bit          response_seen;
   int          ready_count;
   longint      reset_fall_cycle = -1;
-  int          edges_in_reset = 0;
+  int          edges_released = 0;
 
   // samples taken by the interface's rule, and the COEF_DATA answers measured against them
   localparam int TAKEN_KEPT = 256;
@@ -96,8 +99,6 @@ module dfe_tb_axi_master (
   int          coef_held_last = -1;
   bit          held_at_handshake = 0;
 
-  // an address taken at the first two aclk edges after rst_n falls still belongs to the cut transfer
-  localparam int RESET_TAKE_CYCLES = 4;
   longint      channel_reset_cycle = -1;
   longint      current_reset_mark;
 
@@ -119,6 +120,15 @@ module dfe_tb_axi_master (
   logic        last_rready = 0;
   logic [1:0]  last_rresp = 0;
   logic [31:0] last_rdata = 0;
+
+  // A train of back-to-back transfers to one address on the channels of one kind, beside the transfers above, which
+  // must then be of the other kind. Each is presented at the drive point after the response to the one before.
+  bit          train_write = 0;
+  int          train_left = 0;
+  bit          train_open = 0;
+  logic [11:0] train_address = 0;
+  logic [31:0] train_data = 0;
+  longint      train_answers [$];
 
   task automatic fail(input string message);
     $display("BENCH FAIL: AXI master, cycle %0d: %s", cycle, message);
@@ -143,25 +153,32 @@ module dfe_tb_axi_master (
     response[tag] = 2'bxx;
     read_data[tag] = 0;
     address_cycle[tag] = -1;
+    first_taken[tag] = -1;
+    last_taken[tag] = -1;
+    present_cycle[tag] = -1;
     response_cycle[tag] = -1;
     waiting.push_back(tag);
     issued++;
   endtask
 
   function automatic bit idle();
-    return current < 0 && waiting.size() == 0;
+    return current < 0 && waiting.size() == 0 && !train_open && train_left == 0;
   endfunction
 
-  // rst_n falls at a drive point, between two edges
+  // rst_n falls between two edges and counts in the cycle of the earlier
   always @(negedge rst_n)
     reset_fall_cycle = cycle;
 
-  task automatic clear_drive();
-    next_awvalid = 0;
-    next_wvalid = 0;
-    next_arvalid = 0;
-    next_bready = 0;
-    next_rready = 0;
+  task automatic clear_drive(input bit writes = 1, input bit reads = 1);
+    if (writes) begin
+      next_awvalid = 0;
+      next_wvalid = 0;
+      next_bready = 0;
+    end
+    if (reads) begin
+      next_arvalid = 0;
+      next_rready = 0;
+    end
   endtask
 
   task automatic start(input int tag);
@@ -173,17 +190,18 @@ module dfe_tb_axi_master (
     response_edges = 0;
     ready_count = 0;
     start_cycle = cycle;
+    present_cycle[tag] = cycle;
     current_reset_mark = reset_fall_cycle;
     ready_now = op_ready_delay[tag] == 0;
-    next_awaddr = op_address[tag];
-    next_wdata = op_data[tag];
-    next_wstrb = op_strobe[tag];
-    next_araddr = op_address[tag];
     if (op_write[tag]) begin
+      next_awaddr = op_address[tag];
+      next_wdata = op_data[tag];
+      next_wstrb = op_strobe[tag];
       next_awvalid = op_order[tag] != ORDER_DATA_FIRST;
       next_wvalid = op_order[tag] != ORDER_ADDRESS_FIRST;
       next_bready = ready_now;
     end else begin
+      next_araddr = op_address[tag];
       next_arvalid = 1;
       next_rready = ready_now;
     end
@@ -195,12 +213,12 @@ module dfe_tb_axi_master (
     response[tag] = code;
     read_data[tag] = data;
     response_cycle[tag] = cycle;
-    hit = reset_fall_cycle + RESET_TAKE_CYCLES >= address_cycle[tag] && address_cycle[tag] >= 0 && reset_fall_cycle >= 0;
+    hit = first_taken[tag] >= 0 && reset_fall_cycle >= first_taken[tag];
     cut[tag] = hit;
     done[tag] = 1;
     finished++;
     current = -1;
-    clear_drive();
+    clear_drive(op_write[tag], !op_write[tag]);
     if (op_check[tag] != CHECK_NONE && !hit && code != OKAY)
       fail($sformatf("%s of 0x%03h answered %0d, expected OKAY", op_write[tag] ? "write" : "read", op_address[tag], code));
     if (!op_write[tag] && op_check[tag] == CHECK_DATA && !hit && data !== op_data[tag])
@@ -217,6 +235,8 @@ module dfe_tb_axi_master (
         current = -1;
       end
       clear_drive();
+      train_left = 0;
+      train_open = 0;
       channel_reset_cycle = cycle;
       last_bvalid = 0;
       last_rvalid = 0;
@@ -242,6 +262,12 @@ module dfe_tb_axi_master (
       last_rready = rready;
       last_rresp = rresp;
       last_rdata = rdata;
+
+      if (current >= 0 && (op_write[current] ? aw_handshake || w_handshake : ar_handshake)) begin
+        if (first_taken[current] < 0)
+          first_taken[current] = cycle;
+        last_taken[current] = cycle;
+      end
 
       if (current >= 0 && op_write[current]) begin
         if (aw_handshake) begin
@@ -281,9 +307,12 @@ module dfe_tb_axi_master (
         end
         if (r_handshake)
           finish_current(rresp, rdata);
-      end else if (checking && (bvalid || rvalid)) begin
+      end else if (checking && ((bvalid && !(train_open && train_write)) || (rvalid && !(train_open && !train_write)))) begin
         fail($sformatf("response with no transfer outstanding (bvalid %b, rvalid %b)", bvalid, rvalid));
       end
+
+      if (train_open || train_left > 0)
+        step_train(aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake);
 
       if (current >= 0 && cycle - start_cycle > 2 * OPERATION_LIMIT)
         fail($sformatf("%s of 0x%03h not answered after %0d aclk cycles",
@@ -293,6 +322,41 @@ module dfe_tb_axi_master (
         start(waiting.pop_front());
     end
   end
+
+  task automatic step_train(input bit aw_handshake, input bit w_handshake, input bit b_handshake, input bit ar_handshake,
+                            input bit r_handshake);
+    if (train_write) begin
+      if (aw_handshake)
+        next_awvalid = 0;
+      if (w_handshake)
+        next_wvalid = 0;
+    end else if (ar_handshake) begin
+      next_arvalid = 0;
+    end
+    if (train_write ? b_handshake : r_handshake) begin
+      if ((train_write ? bresp : rresp) != OKAY)
+        fail($sformatf("transfer of a train to 0x%03h answered %0d, expected OKAY", train_address, train_write ? bresp : rresp));
+      train_answers.push_back(cycle);
+      train_open = 0;
+      clear_drive(train_write, !train_write);
+    end
+    if (!train_open && train_left > 0) begin
+      train_open = 1;
+      train_left--;
+      if (train_write) begin
+        next_awaddr = train_address;
+        next_wdata = train_data;
+        next_wstrb = 4'hF;
+        next_awvalid = 1;
+        next_wvalid = 1;
+        next_bready = 1;
+      end else begin
+        next_araddr = train_address;
+        next_arvalid = 1;
+        next_rready = 1;
+      end
+    end
+  endtask
 
   task automatic watch_response();
     int limit;
@@ -406,9 +470,10 @@ module dfe_tb_axi_master (
   task automatic check_slave();
     if ($isunknown({awready, wready, arready, bvalid, rvalid}))
       fail("unknown value on a ready or valid");
-    // the slave sees rst_n through two aclk stages, so it may still take an address at the first two edges
-    if (!rst_n && edges_in_reset >= 2 && (awready || arready))
-      fail($sformatf("awready %b, arready %b while rst_n is asserted (fell in cycle %0d)", awready, arready, reset_fall_cycle));
+    // from the fall of rst_n until its release has passed the two synchronizer stages
+    if ((!rst_n || edges_released < 2) && (awready || arready || (wready && !(current >= 0 && op_write[current] && address_done))))
+      fail($sformatf("awready %b, arready %b, wready %b with rst_n %b (fell in cycle %0d): no transfer may be taken while rst_n holds the register file in reset",
+                     awready, arready, wready, rst_n, reset_fall_cycle));
     if (bvalid && bresp != OKAY && bresp != SLVERR)
       fail($sformatf("illegal bresp %b", bresp));
     if (rvalid && rresp != OKAY && rresp != SLVERR)
@@ -419,8 +484,9 @@ module dfe_tb_axi_master (
       fail("rvalid, rresp or rdata changed before rready");
   endtask
 
-  // channels are driven between edges, on the falling edge of clk within the high half of aclk
-  always @(negedge clk or negedge aresetn) begin
+  // Channels are driven between edges, on the falling edge of clk within the high half of aclk. Valids fall at the
+  // first falling edge of clk in aresetn, not at its assertion, so that the slave's inputs never change near an edge.
+  always @(negedge clk) begin
     noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
     if (!aresetn) begin
       awvalid = 0;
@@ -442,7 +508,7 @@ module dfe_tb_axi_master (
   end
 
   always @(posedge aclk)
-    edges_in_reset <= rst_n ? 0 : edges_in_reset + 1;
+    edges_released <= !rst_n ? 0 : edges_released < 2 ? edges_released + 1 : 2;
 
   // while aresetn is asserted the slave must hold every ready and valid low
   always @(posedge aclk)

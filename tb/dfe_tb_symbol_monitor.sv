@@ -19,6 +19,7 @@ module dfe_tb_symbol_monitor (
   localparam int LOOK_AHEAD = 1024;
   localparam int PAUSE = 2 * SPACING;
   localparam int LATE = 2;
+  localparam int TRUTH_LAST = 3000;
 
   localparam int MODE_OFF = 0;
   localparam int MODE_CASE = 1;
@@ -31,6 +32,12 @@ module dfe_tb_symbol_monitor (
   logic [63:0] expected [SYMBOLS];
   int          expected_count = 0;
   longint      base = 0;
+
+  // symbols as sent, for a case whose decisions are counted instead of compared with the model's
+  logic [2:0]  truth [SYMBOLS];
+  bit          truth_given = 0;
+  int          wrong = 0;
+  int          wrong_last = 0;
 
   // predicted symbols: due edge and flags
   longint      due_edge [$];
@@ -93,7 +100,15 @@ module dfe_tb_symbol_monitor (
       fail($sformatf("extra symbol 0x%04h/%b after the %0d expected", m_axis_tdata, m_axis_tuser, expected_count));
     word = expected[matched];
     accept_edge = base + longint'(word[63:32]) + 1;
-    if (m_axis_tdata !== word[15:0] || m_axis_tuser !== word[17:16])
+    if (truth_given) begin
+      if (m_axis_tuser !== word[17:16])
+        fail($sformatf("symbol %0d carries flags %b, expected %b", matched, m_axis_tuser, word[17:16]));
+      if (m_axis_tdata[12:10] !== truth[matched]) begin
+        wrong++;
+        if (matched >= expected_count - TRUTH_LAST)
+          wrong_last++;
+      end
+    end else if (m_axis_tdata !== word[15:0] || m_axis_tuser !== word[17:16])
       fail($sformatf("symbol %0d is 0x%04h/%b, expected 0x%04h/%b (sample accepted at edge %0d)",
                      matched, m_axis_tdata, m_axis_tuser, word[15:0], word[17:16], accept_edge));
     take_latency(edge_number, accept_edge);
