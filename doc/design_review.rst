@@ -118,9 +118,10 @@ be run alone.
      - high
      - Flip-flops read across the domains clear on a clock edge from a
        synchronized copy of the reset; payload flip-flops have no reset.
-     - ``+test=reset_sweep`` and ``+test=reset_min`` (settings unchanged after ``aresetn``). A
-       zero-delay simulation cannot show a half-loaded register, so the
-       structure is left to the crossing check, which passes in run 4
+       Until Release 1.5 the flops that fed them were still cleared
+       asynchronously (P2 below).
+     - ``+test=reset_sweep`` and ``+test=reset_min`` (settings unchanged
+       after ``aresetn``); from Release 1.5 ``make crossing`` (P2)
    * - S3
      - The output sync flags had no 1,024-symbol delay, and their meaning
        was open.
@@ -254,9 +255,8 @@ have no test yet.
      - high
      - The standard's generator (start ``9'b0_0000_0010``,
        ``g[8] ^ g[7] ^ g[5] ^ g[4] ^ g[2] ^ g[1]`` into ``g[0]``),
-       delivered as the Release 1.4 ECO. The committed RTL keeps the old
-       one, and a patch changes the preload and taps of ``pn_register``
-       with the model, model check, case generator and testbench.
+       delivered as the Release 1.4 ECO (``eco/pn511.patch`` on the RTL
+       of Release 1.3) and in the RTL itself from Release 1.5.
      - the model check against the 32 values of the specification's
        erratum, typed in from the standard, which fails on the old
        generator (run 26, and the fault ``pn511_old_generator`` of every
@@ -309,3 +309,81 @@ have no test yet.
        training release.
      - ``+case=pn_drop`` (one sample dropped inside the PN511, runs 27
        and 31); the training part has no test yet
+
+Port and register faults of Release 1.4
+---------------------------------------
+
+Testing the block from its interface after Release 1.4 found six faults
+at the ports and registers. Each breaks a rule of the requirements or of
+the interface. They are corrected in the RTL of Release 1.5, which has a
+layout of its own. Each test failed on the Release 1.4 RTL and passes on
+Release 1.5's (run 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An offset write that reached the placement in the cycle of its own
+       cluster's announce replaced the pending offset that the announce
+       had taken, and the commit then cleared its pending bit. The write
+       was answered ``OKAY`` and lost.
+     - medium
+     - A request for the announced cluster in the announce cycle marks the
+       announce as replaced, so the request stays pending for the next
+       commit point.
+     - ``+test=announce`` (the write's last handshake swept around the edge
+       that accepts sample ``k_c - 1``)
+   * - P2
+     - Asynchronous reset assertion could half-load the flops that carry a
+       transfer between ``aclk`` and ``clk``: the slave's request and
+       payload loaded under enables from flops that ``aresetn`` cleared at
+       once, and the acknowledge and response data under enables from
+       flops that ``rst_n`` cleared at once. A mixed write could reach a
+       setting, and a read could return ``OKAY`` with a mixed word.
+     - high
+     - The slave's channel state clears on ``aclk`` edges from the
+       synchronized ``aresetn``, and only its ready and valid outputs
+       drop at once. A handshake is recorded in a one-bit flop and acted on
+       one edge later, and the payload loads on the ungated handshake. On
+       ``clk`` the access flops clear from the synchronized resets, the
+       read value passes a capture register, and the acknowledge follows
+       three edges after the capture, so that a reset at that edge ends the
+       read in ``SLVERR``.
+     - ``make crossing`` (resets 0.01 to 0.75 ns either side of each edge
+       of a read and a write; the flops read across domains must load the
+       same either way)
+   * - P3
+     - The slave took new transfers at the first two ``aclk`` edges after
+       ``rst_n`` fell, while the register file was already in reset.
+     - medium
+     - ``awready``, ``arready`` and the ``wready`` of a write without its
+       address fall as soon as ``rst_n`` falls, through a reset synchronizer
+       on ``aclk``.
+     - the ready check in every run, from the first ``aclk`` edge after
+       ``rst_n`` falls; ``+test=reset_min`` (a read and a write presented
+       1 ns after the fall)
+   * - P4
+     - A read of a clear-on-read register that ``aresetn`` cut before its
+       response still cleared the register.
+     - medium
+     - The request stays high until the master takes the response, and the
+       register file then subtracts what the response returned.
+     - ``+test=clear_on_read`` (``DROPPED``, ``SYNC_IGNORED`` and
+       ``STATUS[2]``), and ``MOVES`` in ``+test=announce``
+   * - P5
+     - Back-to-back reads starved a waiting write without bound.
+     - medium
+     - Reads and writes are served in turn when both wait.
+     - ``+test=fairness`` (a write among 60 reads, and the mirror case)
+   * - P6
+     - At ten clusters the reset step sizes diverged on a channel that three
+       and eight clusters equalize.
+     - medium
+     - The reset ``MU_FB`` is ``48 / CLUSTERS`` (specification, Sizes).
+     - ``make sizes`` (the ``convergence`` case at 3, 8 and 10 clusters)

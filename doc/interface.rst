@@ -148,9 +148,11 @@ last symbol before a pause leaves on time.
 ``m_axis_tuser`` carries the sync flags that came in with sample ``n``
 itself, so a flag leaves on the symbol that it marked at the input,
 1,024 samples and 22 cycles later. The flags wait in a queue that holds
-eight flagged samples. A real stream has at most three flagged samples in
-any 1,024 (segment syncs come every 832 symbols); a flagged sample that
-finds the queue full loses its flags at the output, and nothing else. Between symbols ``m_axis_tdata`` and
+eight flagged samples. The entry of sample ``n`` is freed when sample
+``n + 1024`` is accepted, so that sample can take its place. A real
+stream has at most three flagged samples in any 1,024 (segment syncs come
+every 832 symbols); a flagged sample that finds the queue full loses its
+flags at the output, and nothing else. Between symbols ``m_axis_tdata`` and
 ``m_axis_tuser`` hold their last values, and they are zero after reset.
 
 Resets
@@ -177,38 +179,43 @@ Resets
 Both resets are asserted asynchronously to the pins and released through
 two-stage synchronizers. Flip-flops whose outputs are read in the other
 clock's domain are cleared on a clock edge, from a synchronized copy of
-the reset, so that a reset asserted at any moment can never leave a half
-loaded register behind. The minimum length covers the two synchronizer
+the reset, and load only from flip-flops that change on clock edges, so
+that a reset asserted at any moment can never leave a half loaded
+register behind. The minimum length covers the two synchronizer
 stages of the slower clock and one cycle to clear, with a cycle of margin.
 Both resets may be asserted at the same time in any order.
 
 While ``rst_n`` is asserted, and until its release has passed the
-synchronizers, the block takes no sample and ``m_axis_tvalid`` is low. The
-AXI4-Lite slave sees ``rst_n`` through two ``aclk`` stages, because its
-ready and valid outputs must change only on ``aclk`` edges. It may still
-take an address at the first two rising edges of ``aclk`` after ``rst_n``
-falls; from then on ``awready`` and ``arready`` are low until the release
-has passed the synchronizers. A transfer that the slave had accepted when
-``rst_n`` was asserted completes with ``SLVERR``. So does a write whose
-data the slave had taken before ``rst_n`` and whose address comes later:
-its data is dropped and the response comes once the address is taken.
-A write completed with ``SLVERR`` may or may not
+synchronizers, the block takes no sample and ``m_axis_tvalid`` is low.
+Over the same time the AXI4-Lite slave accepts no new transfer:
+``awready`` and ``arready`` fall as soon as ``rst_n`` falls, and so does
+``wready`` of a write whose address was not taken. A transfer that the
+slave had accepted when ``rst_n`` was asserted completes with ``SLVERR``.
+So does a write whose data the slave had taken before ``rst_n`` and whose
+address comes after the release: its data is dropped and the response
+comes once the address is taken. A transfer whose access the ``clk``
+domain had finished before ``rst_n`` fell may still complete with
+``OKAY``. A write completed with ``SLVERR`` may or may not
 have reached its register before the reset, but the reset then clears the
 register anyway, so after the reset every register holds its reset value.
 A response that was already valid stays valid until the master takes it.
 
 While ``aresetn`` is asserted, ``awready``, ``wready``, ``arready``,
-``bvalid`` and ``rvalid`` are low. A transfer in flight is lost, as
-AXI4 allows for a reset of the interface. If its request had already
-reached the ``clk`` domain, a write may have taken effect and a read may
-have triggered a coefficient capture; neither has any other effect.
+``bvalid`` and ``rvalid`` are low, from the moment it falls. A transfer in
+flight is lost, as AXI4 allows for a reset of the interface. If its
+request had already reached the ``clk`` domain, a write may have taken
+effect and a read may have triggered a coefficient capture; neither has
+any other effect, and a lost read clears no counter.
 
 AXI4-Lite slave
 ---------------
 
-The slave serves one transfer at a time. When a write and a read are both
-requested, the read is served first. A write needs its address and data,
-which may come in either order or together. ``AWPROT`` and ``ARPROT`` are
+The slave serves one transfer at a time. A write needs its address and
+data, which may come in either order or together, and counts as requested
+from the first of them. When a read and a write are both requested, the
+kind that was not served last goes first (the read, after ``aresetn``), so
+a waiting transfer is served after at most one transfer of the other
+kind. ``AWPROT`` and ``ARPROT`` are
 not present. Every address returns ``OKAY`` unless ``rst_n`` cancels the
 transfer (``SLVERR``, above). Reads of unmapped addresses return zero and
 writes to them, or to read-only fields, have no effect. ``WSTRB`` is
@@ -224,7 +231,9 @@ Register map
 ------------
 
 Reset values are in hex. RW fields read back what was written, except
-where the table says otherwise.
+where the table says otherwise. Bits outside the fields read zero and are
+ignored on a write. A write to ``FB_OFFSET[f]`` is clamped from its
+``[11:0]`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +265,9 @@ where the table says otherwise.
      - ``MU_FB``
      - RW
      - 0000_0010
-     - ``[7:0]`` feedback step size
+     - ``[7:0]`` feedback step size. The reset value is ``48 / CLUSTERS``
+       rounded down: 0x10 at 3 clusters (in the table), 12, 9, 8, 6, 6,
+       5 and 4 at 4 to 10
    * - 0x010
      - ``ERASE``
      - RW
@@ -360,8 +371,10 @@ Move requests
 A write to ``FB_OFFSET[f]`` or ``PRE_OFFSET[p]`` does not move the window.
 It stores a pending request for that cluster, clamped into the cluster's
 range (setting ``STATUS[2]`` if it had to clamp), and returns ``OKAY``.
-Bytes that ``WSTRB`` leaves out are taken from the live offset, and every
-write to the register makes a request, even with ``WSTRB`` zero.
+Bytes that ``WSTRB`` leaves out are taken from the live offset when the
+write reaches the ``clk`` domain, and every write to the register makes a
+request, even with ``WSTRB`` zero. A write that arrives with the commit of
+its own cluster may take the old or the new offset.
 ``CONTROL[2]`` and ``MOVE_MIN`` are read when sample ``k_c - 1`` is
 accepted. A
 later write to the same cluster before the commit replaces the request.
@@ -391,9 +404,10 @@ A read of ``COEF_DATA`` returns the coefficient that ``COEF_SELECT``
 names, as stored when its lane next reaches the tap after the read has
 reached the ``clk`` domain. The stored value is the coefficient with which
 the latest symbol was filtered. While samples arrive the read completes
-within one sample period plus 12 ``aclk`` cycles. While the stream is idle
-the register file steps the lane counter itself, without update or
-output, and the read completes within 16 ``aclk`` cycles; the value is
+within one sample period plus 15 ``aclk`` cycles. The stream is idle from
+13 cycles after the last accepted sample, while ``s_axis_tvalid`` is low.
+The register file then steps the lane counter itself, without update or
+output, and the read completes within 19 ``aclk`` cycles; the value is
 then the coefficient of the last symbol. A readback never changes a
 coefficient, a window or the output.
 
@@ -422,7 +436,9 @@ Order between requests
      - the move is fixed when sample ``k_c - 1`` is accepted, so that the
        history and delay line can prepare the refill. A request that
        reaches the ``clk`` domain before then takes part in the commit;
-       a later one waits for the next commit point
+       a later one waits for the next commit point. A request that
+       replaces the moving cluster's request in the cycle in which the
+       move is fixed also waits, and the request it replaced commits
    * - two offset writes to one cluster
      - the later one replaces the earlier
    * - offset writes to several clusters
@@ -430,7 +446,9 @@ Order between requests
    * - AXI request and automatic move in one field
      - the AXI request commits and the automatic move is dropped
    * - a read of a counter or ``STATUS`` and an event that sets it
-     - an event in the cycle of the read counts towards the next read
+     - an event in the cycle of the read counts towards the next read.
+       A read clears only what it returned, once the master has taken the
+       response, so events in between count towards the next read
    * - write and read of one two-port word (delay line, history)
      - never happens: the write address runs ahead of every read address
        by at least one word
@@ -473,8 +491,9 @@ slave keep working.
      - the move is dropped, every pending request is cleared and every
        offset returns to its reset value, as under ``rst_n``
    * - start while the impulse estimate runs
-     - the capture and estimate are dropped; ``STATUS[0]`` falls. The
-       next field sync after the test starts a new capture
+     - the capture and estimate are dropped; ``STATUS[0]`` falls. After
+       the test the capture starts again. A field sync is taken once
+       1,024 samples have been captured
    * - start (pin or register) while a test runs
      - ignored; the running test and its results are unchanged
    * - ``rst_n`` during a test
@@ -492,7 +511,7 @@ slave keep working.
      - completes at once with zero
    * - AXI offset write during a test
      - returns ``OKAY``; the request is dropped with the rest of the
-       placement state
+       placement state, but a clamp still sets ``STATUS[2]``
    * - AXI write of a setting during a test
      - takes effect as usual and applies when the datapath restarts
    * - scan (``scan_mode`` high) during a test

@@ -19,8 +19,15 @@ Sizes
 -----
 
 The top parameter ``CLUSTERS`` sets the number of feedback clusters
-(accepted 3 to 10) and the lanes that serve them. Nothing else changes
-with it.
+(accepted 3 to 10) and the lanes that serve them. Besides these, only the
+reset value of ``MU_FB`` changes with it: ``48 / CLUSTERS`` rounded down,
+so that the feedback loop gain at reset stays that of three clusters at
+16. A larger step with more adapting feedback taps lets decision-directed
+adaptation drift while echoes are still uncovered. In the model, the
+``convergence`` case (echoes of 0.08 at +700, 0.05 at -300 and 0.02 at +2)
+diverges at ten clusters with a step of 16 and converges at every size
+with ``48 / CLUSTERS``, where the largest step that still converges is 2.6
+to 3.8 times the reset value (run 33).
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +280,15 @@ estimate and the offsets that are live just before the commit:
 4. The candidate moves only if its strength is below ``M(l*)``.
 
 The capture then restarts with the next accepted sample.
+
+Over 8-level data, ``M`` at a lag without an echo is about 50 rms and
+peaks near 200 in one field, against about 1,280 ``g`` for an echo of
+gain ``g`` (run 33). An echo of 0.16 is therefore found in about half of
+the fields, and one above about 0.25 in nearly every field; a weaker echo
+is mostly missed, and a cluster is moved to a noise peak instead.
+``MOVE_MIN`` must be set above the noise peak, to about 256 or more, to
+keep clusters off noise. At its reset value (64) a cluster is moved onto
+noise at almost every commit point.
 
 Timing of the symbol pipeline
 -----------------------------

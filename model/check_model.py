@@ -85,6 +85,8 @@ def slicer_checks():
 def convergence_checks():
     stream = Stream(7, COVERED_ECHOES, 6000, 0, noise=2.0)
     equalizer = model.Equalizer(8)
+    # The step of three clusters, so that the expected taps are reached within the run
+    equalizer.write(model.MU_FB, 0x10)
     errors = []
     wrong = []
     for m in range(6000):

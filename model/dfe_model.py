@@ -192,7 +192,8 @@ class Equalizer:
 
         self.control = 7
         self.mu_ff = 0x10
-        self.mu_fb = 0x10
+        # The feedback step shrinks with the number of adapting feedback taps
+        self.mu_fb = 48 // self.clusters
         self.erase = 0
         self.move_min = 0x40
         self.coef_select = 0

@@ -49,6 +49,7 @@ module dfe #(
   // Resets
   logic clk_rst_n;
   logic aclk_rst_n;
+  logic aclk_datapath_rst_n;
   logic clk_datapath_reset;
   logic clk_axi_reset;
   logic aclk_datapath_reset;
@@ -62,6 +63,7 @@ module dfe #(
     .scan_mode           (scan_mode),
     .clk_rst_n           (clk_rst_n),
     .aclk_rst_n          (aclk_rst_n),
+    .aclk_datapath_rst_n (aclk_datapath_rst_n),
     .clk_datapath_reset  (clk_datapath_reset),
     .clk_axi_reset       (clk_axi_reset),
     .aclk_datapath_reset (aclk_datapath_reset),
@@ -376,6 +378,7 @@ module dfe #(
     .aclk                (aclk),
     .clk_rst_n           (clk_rst_n),
     .aclk_rst_n          (aclk_rst_n),
+    .aclk_datapath_rst_n (aclk_datapath_rst_n),
     .clk_datapath_reset  (clk_datapath_reset),
     .clk_axi_reset       (clk_axi_reset),
     .aclk_datapath_reset (aclk_datapath_reset),

@@ -7,6 +7,7 @@ module dfe_clocking (
   input  logic scan_mode,
   output logic clk_rst_n,
   output logic aclk_rst_n,
+  output logic aclk_datapath_rst_n,
   output logic clk_datapath_reset,
   output logic clk_axi_reset,
   output logic aclk_datapath_reset,
@@ -33,6 +34,14 @@ module dfe_clocking (
     .reset_n        (aresetn),
     .scan_mode      (scan_mode),
     .synced_reset_n (aclk_rst_n)
+  );
+
+  // rst_n on aclk, for the slave's ready outputs, which must drop at once
+  dfe_reset_sync u_aclk_datapath_hold (
+    .clk            (aclk),
+    .reset_n        (rst_n),
+    .scan_mode      (scan_mode),
+    .synced_reset_n (aclk_datapath_rst_n)
   );
 
   // Synchronous assertion and release, for flops read across domains

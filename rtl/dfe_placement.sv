@@ -429,10 +429,12 @@ module dfe_placement #(
       move_event <= commit_point & move_announce;
       restart_capture <= commit_point;
 
+      // A request that reaches the placement in the announce cycle replaces the pending offset
+      // that the announce takes, so it must stay pending for the next commit point
       if (announce_point) begin
         move_announce <= request_any | automatic_move;
         announce_request <= request_any;
-        announce_replaced <= 1'b0;
+        announce_replaced <= request_any & request_valid & (request_target == request_first);
         if (request_any) begin
           move_target <= request_first;
           move_offset <= request_first_offset;

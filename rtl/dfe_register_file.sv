@@ -1,8 +1,11 @@
 // Register file
-// Takes one AXI transfer at a time from the slave on aclk: a request level is seen,
-// its payload copied into clk flops, and the access done in the next cycle. Reads of
-// COEF_DATA wait for a lane to capture the selected coefficient. The acknowledge stays
-// high until the request falls, and both ends clear on either reset.
+// Takes one AXI transfer at a time from the slave on aclk: a request level is seen, its
+// payload copied into clk flops, and the access done in the next cycle. Reads of COEF_DATA
+// wait for a lane to capture the selected coefficient. The flops that the slave reads load
+// only from flops that change on clk edges, and the acknowledge waits until the rst_n
+// synchronizer has seen the edge at which the read value was captured. A clear-on-read
+// register is cleared of what a read returned only once the master has taken that response,
+// which the request's fall tells.
 module dfe_register_file #(
   parameter int CLUSTERS = 8
 ) (
@@ -77,6 +80,10 @@ module dfe_register_file #(
   localparam logic [7:0] ID_VERSION = 8'h01;
   localparam logic [15:0] ID_BLOCK = 16'hDFE0;
 
+  // The feedback step at reset keeps MU_FB times CLUSTERS at 48, the loop gain of three clusters at 16:
+  // with more adapting feedback taps a larger step drifts while echoes are still uncovered
+  localparam logic [7:0] MU_FB_RESET = 8'(48 / CLUSTERS);
+
   // Access sequence
   logic        access_start;
   logic        access_busy;
@@ -98,12 +105,8 @@ module dfe_register_file #(
   assign access_done = (access_execute & ~coefficient_read) | (coefficient_read & coefficient_unused) |
                        (readback_request & (readback_valid | mbist_busy));
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-      access_busy <= 1'b0;
-      access_execute <= 1'b0;
-      readback_request <= 1'b0;
-    end else if (clk_axi_reset) begin
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
       access_busy <= 1'b0;
       access_execute <= 1'b0;
       readback_request <= 1'b0;
@@ -122,16 +125,28 @@ module dfe_register_file #(
     end
   end
 
-  // Acknowledge level, read on aclk: cleared on a clk edge by either reset
+  // Acknowledge level, read on aclk
+  // rst_n can clear a register at the edge that captures its value for a read. The
+  // acknowledge therefore follows three edges later, once handshake_reset shows a reset
+  // asserted at that edge, and the slave then answers SLVERR instead.
+  logic [2:0] response_ready;
+  logic       response_taken;
+
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
+      response_ready <= '0;
       acknowledge <= 1'b0;
-    end else if (access_done) begin
-      acknowledge <= 1'b1;
-    end else if (~request) begin
-      acknowledge <= 1'b0;
+    end else begin
+      response_ready <= {response_ready[1:0], access_done};
+      if (response_ready[2]) begin
+        acknowledge <= 1'b1;
+      end else if (~request) begin
+        acknowledge <= 1'b0;
+      end
     end
   end
+
+  assign response_taken = acknowledge & ~request & ~handshake_reset;
 
   always_ff @(posedge clk) begin
     if (access_start) begin
@@ -165,7 +180,7 @@ module dfe_register_file #(
     if (!clk_rst_n) begin
       control <= 3'b111;
       mu_ff <= 8'h10;
-      mu_fb <= 8'h10;
+      mu_fb <= MU_FB_RESET;
       erase <= 5'h00;
       move_min <= 12'h040;
       coef_target <= '0;
@@ -282,24 +297,38 @@ module dfe_register_file #(
   end
 
   // Counters and status
+  // A read clears only what its response returned, and only once the master has taken it, so
+  // an event after the read, or a read lost to aresetn, still counts
   logic        read_status;
-  logic        read_dropped;
-  logic        read_sync_ignored;
-  logic        read_moves;
+  logic        take_status;
+  logic        take_dropped;
+  logic        take_sync_ignored;
+  logic        take_moves;
   logic        status_clamped;
+  logic        clamp_after_read;
+  logic [15:0] returned_count;
   logic [15:0] dropped_count;
+  logic [15:0] dropped_left;
   logic [15:0] sync_ignored_count;
+  logic [15:0] sync_ignored_left;
   logic [15:0] moves_count;
+  logic [15:0] moves_left;
   logic [4:0]  moves_target;
 
   assign read_status = access_read & (access_address == ADDRESS_STATUS);
-  assign read_dropped = access_read & (access_address == ADDRESS_DROPPED);
-  assign read_sync_ignored = access_read & (access_address == ADDRESS_SYNC_IGNORED);
-  assign read_moves = access_read & (access_address == ADDRESS_MOVES);
+  assign take_status = response_taken & ~access_write & (access_address == ADDRESS_STATUS);
+  assign take_dropped = response_taken & ~access_write & (access_address == ADDRESS_DROPPED);
+  assign take_sync_ignored = response_taken & ~access_write & (access_address == ADDRESS_SYNC_IGNORED);
+  assign take_moves = response_taken & ~access_write & (access_address == ADDRESS_MOVES);
+  assign returned_count = response_data[15:0];
+  assign dropped_left = dropped_count - returned_count;
+  assign sync_ignored_left = sync_ignored_count - returned_count;
+  assign moves_left = moves_count - returned_count;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       status_clamped <= 1'b0;
+      clamp_after_read <= 1'b0;
       dropped_count <= '0;
       sync_ignored_count <= '0;
       moves_count <= '0;
@@ -307,25 +336,35 @@ module dfe_register_file #(
     end else begin
       if (request_clamped) begin
         status_clamped <= 1'b1;
-      end else if (read_status) begin
+      end else if (take_status & response_data[2] & ~clamp_after_read) begin
         status_clamped <= 1'b0;
       end
 
-      if (read_dropped) begin
-        dropped_count <= {15'd0, drop_event};
+      if (request_clamped) begin
+        clamp_after_read <= 1'b1;
+      end else if (read_status) begin
+        clamp_after_read <= 1'b0;
+      end
+
+      if (take_dropped) begin
+        dropped_count <= dropped_left + 16'(drop_event & (dropped_left != 16'hFFFF));
       end else if (drop_event & (dropped_count != 16'hFFFF)) begin
         dropped_count <= dropped_count + 16'd1;
       end
 
-      if (read_sync_ignored) begin
-        sync_ignored_count <= {15'd0, sync_ignored_event};
+      if (take_sync_ignored) begin
+        sync_ignored_count <= sync_ignored_left + 16'(sync_ignored_event & (sync_ignored_left != 16'hFFFF));
       end else if (sync_ignored_event & (sync_ignored_count != 16'hFFFF)) begin
         sync_ignored_count <= sync_ignored_count + 16'd1;
       end
 
-      if (read_moves) begin
-        moves_count <= {15'd0, move_event};
-        moves_target <= move_event ? last_move_target : 5'd0;
+      if (take_moves) begin
+        moves_count <= moves_left + 16'(move_event & (moves_left != 16'hFFFF));
+        if (move_event) begin
+          moves_target <= last_move_target;
+        end else if (moves_left == 16'd0) begin
+          moves_target <= 5'd0;
+        end
       end else if (move_event) begin
         moves_target <= last_move_target;
         if (moves_count != 16'hFFFF) begin
@@ -367,13 +406,24 @@ module dfe_register_file #(
     endcase
   end
 
+  // The read value is taken first into a capture register, whose sources rst_n may clear at
+  // the capture edge, and reaches response_data one edge later, from a flop that changes only
+  // on clk edges
+  logic [31:0] read_capture;
+
   always_ff @(posedge clk) begin
     if (access_read & ~coefficient_read) begin
-      response_data <= read_value;
+      read_capture <= read_value;
     end else if (coefficient_read) begin
-      response_data <= '0;
+      read_capture <= '0;
     end else if (readback_request & readback_valid) begin
-      response_data <= 32'(signed'(readback_data));
+      read_capture <= 32'(signed'(readback_data));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_ready[0]) begin
+      response_data <= read_capture;
     end
   end
 

@@ -6,6 +6,7 @@ module dfe_regs #(
   input  logic               aclk,
   input  logic               clk_rst_n,
   input  logic               aclk_rst_n,
+  input  logic               aclk_datapath_rst_n,
   input  logic               clk_datapath_reset,
   input  logic               clk_axi_reset,
   input  logic               aclk_datapath_reset,
@@ -75,6 +76,7 @@ module dfe_regs #(
   dfe_axil_slave u_slave (
     .aclk                (aclk),
     .aclk_rst_n          (aclk_rst_n),
+    .aclk_datapath_rst_n (aclk_datapath_rst_n),
     .aclk_datapath_reset (aclk_datapath_reset),
     .aclk_axi_reset      (aclk_axi_reset),
     .s_axil_awvalid      (s_axil_awvalid),

@@ -107,6 +107,13 @@ from = ["aresetn"]
 to = ["u_clocking.u_aclk_reset.first_stage", "u_clocking.u_aclk_reset.second_stage"]
 reason = "aresetn clears the aclk reset synchronizer, which releases on the second aclk edge"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clocking.u_aclk_datapath_hold.first_stage", "u_clocking.u_aclk_datapath_hold.second_stage"]
+reason = "rst_n clears the aclk synchronizer that gates the slave's ready outputs, which releases on the second aclk edge"
+
 # Synchronized copies of each reset, asserted and released on clock edges, for the flops read across domains
 [[crossing]]
 scheme = "synchroniser"

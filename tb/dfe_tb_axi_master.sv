@@ -39,8 +39,8 @@ module dfe_tb_axi_master (
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [11:0] COEF_DATA = 12'h104;
   localparam int RESPONSE_LIMIT = 10;
-  localparam int COEF_IDLE_LIMIT = 16;
-  localparam int COEF_PERIOD_LIMIT = 12;
+  localparam int COEF_IDLE_LIMIT = 19;
+  localparam int COEF_PERIOD_LIMIT = 15;
   localparam int SPACING = 11;
   localparam int OPERATION_LIMIT = 4000;
 

@@ -9,7 +9,7 @@ module readback_tb;
   localparam int WARM_SAMPLES = 1100;
   localparam int OFFSETS = 48;
   localparam int IDLE_GAP = 40;
-  localparam int IDLE_LIMIT = 16;
+  localparam int IDLE_LIMIT = 19;
   localparam int PLANTED_LIMIT = 14;  // one below the design's slowest answer here
   localparam longint WATCHDOG = 200000;
 
