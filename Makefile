@@ -494,6 +494,8 @@ fill-guards:
 # Continuous integration
 ci: check-cases
 	signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) sizes
+	$(MAKE) crossing
 	$(MAKE) mutant-proofs
 	$(MAKE) reset-proofs
 	$(MAKE) mbist-faults
@@ -512,7 +514,7 @@ ci: check-cases
 # Sign-off: the layout built to GDS, every check of the sign-off command, then the project's own checks
 # of what it does not measure. Every part runs; the target fails when any of them fails.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim reset-sim check-floorplan check-route check-clock check-sources check-em check-crosstalk \
+OWN_CHECKS := sizes crossing scan-sim reset-sim check-floorplan check-route check-clock check-sources check-em check-crosstalk \
   power-em power-em-fault power-mbist fill-guards equivalence
 
 signoff: signoff-layout
