@@ -173,7 +173,8 @@ kept below with the test or run that covers each.
        first-failure registers for its two ports. Synthesis gave 0.051
        mm2 with scan twins counted, over the budget, so the outline is
        drawn at 62.5% utilization, within 62.0 to 63.0%, and the die is
-       4.791 mm2.
+       4.791 mm2 (62.6% from Release 1.5, whose registers added 0.004
+       mm2).
      - the first synthesis and placement of the self-test, run 17
        (cells, area, die and utilization)
    * - R12

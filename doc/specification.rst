@@ -1050,8 +1050,8 @@ Targets
    * - clock insertion, skew
      - at most 3.0 ns, at most 0.6 ns, both trees
    * - outline
-     - rectangle 1.6:1, long side along the data flow, 62.5% utilization
-       (62% up to Release 1.2)
+     - rectangle 1.6:1, long side along the data flow, 62.6% utilization
+       (62% up to Release 1.2, 62.5% in Releases 1.3 and 1.4)
    * - routing
      - signals on Metal1 to Metal5; grid on Metal5 and TopMetal1;
        TopMetal2 belongs to the chip

@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The core holds the scan netlist with 4% more cell area for the repair buffers of placement. The memory self-test
-# added about 0.045 mm2 of cells, so 62% would take the die over its 4.8 mm2; 62.5% keeps it within.
-set target_utilization 0.625
+# added about 0.045 mm2 of cells, so 62% would take the die over its 4.8 mm2. 62.5% kept it within until the
+# registers of Release 1.5 added 0.004 mm2, and 62.6% keeps it within now.
+set target_utilization 0.626
 set repair_allowance 1.04
 set aspect_ratio 1.6
 set site_width 0.48

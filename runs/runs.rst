@@ -398,3 +398,16 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - TM2.c only (TopMetal2, the chip's)
      - 
+   * - :doc:`33 <33-port-and-register-faults>`
+     - 90d062e, 9457744
+     - bench: six port and register faults, each test failing on the
+       Release 1.4 RTL and passing on the mended RTL; the model's step
+       sizes per size and the estimate's noise floor
+     - 3, 8, 10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-TARGET_UTILIZATION = 62.5
+TARGET_UTILIZATION = 62.6
 # Repair after the outline is fixed adds cells, and the outline rounds to whole rows
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_RATIO = 1.6
@@ -84,7 +84,7 @@ COLLAR_MARGIN = 60.0
 # Settings that the layout scripts must carry: file, pattern, expected value
 FLOW_SETTINGS = [
     ("common.tcl", r"^\s*set_routing_layers\s+-signal\s+(\S+)\s*$", "Metal1-Metal5"),
-    ("floorplan.tcl", r"^\s*set\s+target_utilization\s+(\S+)\s*$", "0.625"),
+    ("floorplan.tcl", r"^\s*set\s+target_utilization\s+(\S+)\s*$", "0.626"),
     ("floorplan.tcl", r"^\s*set\s+aspect_ratio\s+(\S+)\s*$", "1.6"),
     ("floorplan.tcl", r"^\s*set\s+halo\s+(\S+)\s*$", "40.0"),
     ("scan_stitch.tcl", r"^\s*set\s+chain_count\s+(\S+)\s*$", "10"),
