@@ -797,3 +797,40 @@ A sample that the block drops for coming too soon (interface, Sample
 stream) shifts the estimate of the field if the drop falls inside its
 PN511 (specification, Impulse estimator). The chip avoids this by keeping
 the samples at least 11 ``clk`` cycles apart.
+
+Release 1.5
+-----------
+
+Release 1.5 mends six faults at the block's ports and registers (design
+review, P1 to P6) and carries the PN511 correction of Release 1.4 in its
+RTL. It has a layout of its own, built from the mended sources by the
+scripts of Release 1.3, so every view must be taken from Release 1.5 and
+mixed with none of an earlier release. The outline is drawn at 62.6%
+utilization, since the new registers add 0.004 mm2 of cells, and is
+2,760.96 x 1,735.02 um, 0.48 um narrower than before. The ports and
+their order along each edge are unchanged.
+
+What the chip and software see:
+
+- When ``rst_n`` falls, ``awready``, ``arready`` and the ``wready`` of a
+  write without its address fall at once and stay low until the release
+  has passed the synchronizers. When ``aresetn`` falls, every ready and
+  valid output falls at once. These outputs can therefore change between
+  ``aclk`` edges while a reset is asserted, and nothing times them from
+  the reset pins.
+- A register access takes up to three ``aclk`` cycles longer than in
+  Release 1.4. A read of ``COEF_DATA`` completes within one sample period
+  plus 15 ``aclk`` cycles while samples arrive and within 19 while the
+  stream is idle.
+- A read and a write that both wait are served in turn, so a polling loop
+  of reads no longer holds off a write.
+- A clear-on-read register is cleared of what a read returned only when
+  the master takes the response. A read that ``aresetn`` cuts clears
+  nothing.
+- An offset write that reaches the block in the cycle in which its
+  cluster's move is fixed waits for the next commit point, and the
+  request it replaced commits.
+- ``MU_FB`` resets to ``48 / CLUSTERS``, which is 16 at the delivered
+  size of three clusters, as before.
+
+``ID`` reads as in Release 1.4.
