@@ -411,3 +411,15 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`34 <34-mended-layout>`
+     - 9457744, e5740d9
+     - the mended RTL to GDS in the working build, sign-off in parts: the
+       die over 4.8 mm2 at 62.5%, then all recorded checks pass at 62.6%
+     - 3
+     - 111,990 (routed, without fill and diodes)
+     - +0.303 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - none short of tracks
+     - 
+     - 1.91

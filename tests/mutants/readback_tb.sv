@@ -10,7 +10,7 @@ module readback_tb;
   localparam int OFFSETS = 48;
   localparam int IDLE_GAP = 40;
   localparam int IDLE_LIMIT = 19;
-  localparam int PLANTED_LIMIT = 14;  // one below the design's slowest answer here
+  localparam int PLANTED_LIMIT = 17;  // one below the design's slowest answer here
   localparam longint WATCHDOG = 200000;
 
   localparam int CHECK_OKAY = 1;
