@@ -83,7 +83,7 @@ if python3 "$here/mutate.py" 10 "$work" > "$folder/m10.log" 2>&1; then
         verdict "FAIL mutant 10 bench: ${last:-no verdict}, see $work/$label.log"
       fi
     elif [[ ($label = earlier && $last =~ planted\ claim\ broken,\ the\ mutant\ answered) ||
-            ($label = bound && $last =~ design\ answered\ after\ [0-9]+\ aclk\ cycles,\ limit\ 14$) ]]; then
+            ($label = bound && $last =~ design\ answered\ after\ [0-9]+\ aclk\ cycles,\ limit\ 17$) ]]; then
       verdict "PASS mutant 10 planted claim '$label' fails as it must: ${last#BENCH FAIL: }, $seconds s"
     else
       verdict "FAIL mutant 10 planted claim '$label': ${last:-no verdict}, see $work/$label.log"
