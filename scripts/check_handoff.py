@@ -27,8 +27,10 @@ INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", re.MULTILIN
 # of its bounds, its setup and hold tables also by the error of interpolating the block between their entries (up
 # to 13 ps at slow edges), and its late arcs at the slow corner by the grade's aging, which the chip's derate of the
 # model's arc puts on the block's wires too. That share grows with the output path: 18 ps at most in Release 1.2,
-# and 25.1 ps at mbist_done, whose flip-flop drives its east pin from the middle of the block (3.42 ns).
-PESSIMISM = {"setup": 0.020, "hold": 0.020, "early": 0.005, "late": 0.030}
+# and 25.1 ps at mbist_done, whose flip-flop drives its east pin from the middle of the block (3.42 ns). The hold
+# arc of s_axil_bready in Release 1.5 comes from the writer 19.4 ps above the block at ideal edges at the slow
+# corner, and the table's straight lines add 11 ps more at 0.3 ns edges (30.5 ps in all).
+PESSIMISM = {"setup": 0.020, "hold": 0.035, "early": 0.005, "late": 0.030}
 TABLE_PORTS = ("s_axis_tdata[0]", "s_axis_tvalid", "s_axil_wdata[0]", "m_axis_tdata[0]", "m_axis_tvalid",
                "s_axil_rdata[0]", "scan_in[0]", "scan_out[0]", "rst_n", "aresetn")
 
