@@ -73,7 +73,9 @@ proc clock_root {iterm} {
   error "scan stitch: no clock port behind [[$iterm getInst] getName]"
 }
 
-# A flop whose reset pin comes from a reset, not from a tie cell, and that is no synchronizer's first stage
+# A flop whose reset pin comes from a reset, not from a tie cell, and that is no synchronizer's first stage.
+# Repair after global placement may buffer the tie net of the flops without a reset; in Release 1.5 it took 33
+# buffers and inverters, so the search goes much deeper, and a flop whose source it cannot find does not end a chain.
 proc ends_chain {inst} {
   if {[string match $::sync_first_stage [$inst getName]]} {
     return 0
@@ -83,7 +85,7 @@ proc ends_chain {inst} {
     return 0
   }
   set net [$reset getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -102,7 +104,7 @@ proc ends_chain {inst} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return 0
 }
 
 # Scan flops and their clocks
