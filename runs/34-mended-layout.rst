@@ -64,5 +64,5 @@ On the 62.6% layout the floorplan check passes its 61 checks
 trunk check finds one trunk net with 0.5 um off the rule, so the row in
 ``signoff/pending`` was rewritten (it held three nets and 2.0 um). The
 IR feed points are those of ``signoff/dfe.sources.toml`` unchanged. The
-picture ``doc/img/routed.png`` is drawn from this layout's DEF, which the
-release run (run 35) rebuilt byte for byte.
+first two release attempts (runs 35 and 37) rebuilt this DEF byte for
+byte.

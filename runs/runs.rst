@@ -423,3 +423,41 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 
      - 1.91
+   * - :doc:`35 <35-release-1-5-attempt>`
+     - 50992f3
+     - fresh clone, ``make signoff`` under ``--release``: the layout to
+       GDS with run 34's DEF, stopped in the read-back of the hand-off
+       views on the hold pessimism of ``s_axil_bready``
+     - 3
+     - 111,990 (routed, without fill and diodes)
+     - +0.303 (flow)
+     - 0.00
+     - +0.088 (flow, fast)
+     - none short of tracks
+     - 
+     - 1.91
+   * - :doc:`36 <36-density>`
+     - 50992f3
+     - the kit's density rules on run 35's GDS: every block layer
+       passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
+   * - :doc:`37 <37-release-1-5-second-attempt>`
+     - 517ed87
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF FAIL
+       on faults only, because the reset run of the routed netlist found
+       six scan outputs unknown; chains ended on window registers
+     - 3
+     - 111,990 (routed, without fill and diodes)
+     - +0.303 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
