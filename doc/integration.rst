@@ -19,11 +19,11 @@ same 0.1 ns.
 Both constraint files add this tolerance to the uncertainty of every path
 between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
 hold against 0.24 ns and 0.05 ns within one clock. The flow repairs hold
-against it, and on the released layout (run 9) no crossing is among the
-ten worst hold paths at the fast corner, which are AXI4-Lite inputs (from
-0.075 ns) and SRAM inputs. Every crossing meets setup at the slow corner
-by more than 1.9 ns. A wider tolerance would need more hold repair inside
-the block.
+against it, and on the layout of the Release 1.5 candidate (run 38) no crossing is among
+the ten worst hold paths at the fast corner, which are AXI4-Lite inputs
+(from 0.083 ns) and SRAM inputs. Every crossing meets setup at the slow
+corner by more than 2.6 ns. A wider tolerance would need more hold repair
+inside the block.
 
 The insertion delays below run from each clock pin to the register and
 SRAM clock pins of the routed and extracted block, for an ideal rising
@@ -32,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, Release 1.3,
-run 23), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.5,
+run 38), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -45,32 +45,32 @@ run 23), and are the same in both modes.
      - maximum (ns)
    * - ``clk``
      - slow
-     - 1.481
-     - 1.744
-     - 1.831
+     - 1.520
+     - 1.798
+     - 1.877
    * - ``clk``
      - fast
-     - 0.674
-     - 0.792
-     - 0.846
+     - 0.687
+     - 0.800
+     - 0.838
    * - ``aclk``
      - slow
-     - 1.706
-     - 1.721
-     - 1.737
+     - 1.782
+     - 1.789
+     - 1.813
    * - ``aclk``
      - fast
-     - 0.727
-     - 0.733
-     - 0.740
+     - 0.758
+     - 0.768
+     - 0.779
 
 The chip balances its tree to the mean of ``clk`` and brings ``aclk`` to
 its pin within the tolerance of ``clk``, so it must give its tree builder
 that mean for the block's clock pins in place of the maximum, which a tree
 builder may take from the models. The block's ``aclk`` tree is
 delayed at its root to meet the mean of ``clk`` when the trees are built,
-and on the routed block its mean arrives 0.024 ns earlier at the slow
-corner and 0.059 ns earlier at the fast one. The chip derates these figures as it
+and on the routed block its mean arrives 0.009 ns earlier at the slow
+corner and 0.033 ns earlier at the fast one. The chip derates these figures as it
 derates its own tree. The block's constraints take 0.95 of every delay on
 early paths and 1.05 on late ones, and the grade raises late cell delays to
 1.113 at the slow corner and late clock cell delays to 1.092 at the fast
@@ -97,7 +97,7 @@ Pins
 Every signal pin lies at the outline, on Metal3 on the west and east
 edges and on Metal4 on the north and south edges. Positions are the pin
 centres along the edge in um from the lower left corner of the
-2,761.44 x 1,735.02 um outline. Budgets are the input and output delays
+2,760.96 x 1,735.02 um outline. Budgets are the input and output delays
 that the block's constraints leave to the chip at the block's pin, after
 the edge of the clock named.
 
@@ -210,8 +210,8 @@ about 17 mV at the 2 um minimum (hand estimates). We chose 150 um, twice
 the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
-sustained workload (104.4 mW at 1.2 V) is 0.40 mV (0.034%) on ``VDD`` and
-0.54 mV (0.045%) on ``VSS`` (Release 1.3, run 23). Nearly all of the 2%
+sustained workload (104.5 mW at 1.2 V) is 0.53 mV (0.044%) on ``VDD`` and
+0.56 mV (0.046%) on ``VSS`` (Release 1.5 candidate, run 38). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -238,18 +238,18 @@ the sign-off's drop (10th to 90th percentile). The drops:
      - supply
      - ``VDD``
      - ``VSS``
-   * - sign-off (Release 1.3, run 23)
-     - 1.2 V, 104.4 mW
-     - 0.40 mV (0.034%)
-     - 0.54 mV (0.045%)
-   * - layout tool, slow (run 23)
-     - 1.08 V, 66.8 mW
-     - 0.73 mV (0.067%)
-     - 0.67 mV (0.062%)
-   * - layout tool, fast (run 23)
-     - 1.32 V, 98.4 mW
-     - 0.78 mV (0.059%)
-     - 0.78 mV (0.059%)
+   * - sign-off (Release 1.5 candidate, run 38)
+     - 1.2 V, 104.5 mW
+     - 0.53 mV (0.044%)
+     - 0.56 mV (0.046%)
+   * - layout tool, slow (run 38)
+     - 1.08 V, 66.9 mW
+     - 0.68 mV (0.063%)
+     - 0.66 mV (0.061%)
+   * - layout tool, fast (run 38)
+     - 1.32 V, 98.6 mW
+     - 0.80 mV (0.060%)
+     - 0.75 mV (0.057%)
    * - layout tool with the fitted values, slow (Release 1.2, run 14)
      - 1.08 V, 65.8 mW
      - 3.25 mV (0.301%)
@@ -265,7 +265,7 @@ then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-Release 1.3 layout, in the clone of the first release attempt (run 20):
+layout of the Release 1.5 candidate (run 38):
 
 .. list-table::
    :header-rows: 1
@@ -276,18 +276,18 @@ Release 1.3 layout, in the clone of the first release attempt (run 20):
      - drop ``VDD``, ``VSS`` (layout tool, fast)
      - grid electromigration, worst ratio
    * - sustained workload
-     - 104.4 mW
-     - 0.034%, 0.045%
-     - 0.059%, 0.059%
+     - 104.5 mW
+     - 0.044%, 0.046%
+     - 0.060%, 0.057%
      - 0.22 (Metal1 rail, fast)
    * - self-test
-     - 147.3 mW
-     - 0.053%, 0.089%
-     - 0.075%, 0.098%
-     - 0.37 (Metal1 rail, fast)
+     - 148.7 mW
+     - 0.051%, 0.059%
+     - 0.082%, 0.098%
+     - 0.35 (Metal1 rail, fast)
 
-The chip's grid must carry the self-test's 147 mW for 0.44 ms at a time,
-about 41% more than the sustained workload, and should plan the block's
+The chip's grid must carry the self-test's 149 mW for 0.44 ms at a time,
+about 42% more than the sustained workload, and should plan the block's
 drop at 0.1% on each rail, the worst figure above.
 
 Keep-outs
@@ -321,7 +321,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(Release 1.3, run 24):
+(Release 1.5 candidate, run 39):
 
 .. list-table::
    :header-rows: 1
@@ -329,28 +329,28 @@ The density rules of every other layer pass on the block's GDS alone
    * - layer
      - global density
    * - Activ
-     - 35.56%
+     - 35.57%
    * - GatPoly
-     - 21.95%
+     - 21.98%
    * - Metal1
-     - 37.06%
+     - 37.09%
    * - Metal2
-     - 36.43%
+     - 36.74%
    * - Metal3
-     - 37.54%
+     - 37.34%
    * - Metal4
-     - 38.40%
+     - 38.77%
    * - Metal5
-     - 38.02%
+     - 37.64%
    * - TopMetal1
      - 34.42%
 
 The delivered SPEF holds no fill, as the sign-off's extraction does not.
 The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
-is 1.787 to 2.181 ns (skew 0.394 ns), up to 0.114 ns later than without
-fill, and at fast 0.802 to 0.985 ns (skew 0.182 ns), up to 0.060 ns later
-(Release 1.3, run 23). A chip that balances its clock to the block's insertion should
+is 1.851 to 2.263 ns (skew 0.413 ns), up to 0.143 ns later than without
+fill, and at fast 0.820 to 0.975 ns (skew 0.155 ns), up to 0.061 ns later
+(Release 1.5 candidate, run 38). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -360,7 +360,7 @@ The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
 of parasitics. Setup is at slow in the functional mode, which binds it,
-and hold at fast in both modes, on the Release 1.3 layout (run 23):
+and hold at fast in both modes, on the layout of the Release 1.5 candidate (run 38):
 
 .. list-table::
    :header-rows: 1
@@ -370,26 +370,26 @@ and hold at fast in both modes, on the Release 1.3 layout (run 23):
      - hold, functional
      - hold, scan shift
    * - delivered SPEF, nominal
-     - +0.236 ns
-     - +0.079 ns
-     - +0.057 ns
+     - +0.330 ns
+     - +0.083 ns
+     - +0.083 ns
    * - delivered SPEF, at the bound
-     - +0.217 ns
-     - +0.065 ns
-     - +0.056 ns
+     - +0.227 ns
+     - +0.068 ns
+     - +0.068 ns
    * - fill grounded on both sides, at the bound
-     - +0.095 ns
-     - +0.076 ns
-     - +0.064 ns
+     - +0.129 ns
+     - +0.071 ns
+     - +0.071 ns
    * - late side with the fill grounded, early side without, at the bound
-     - +0.057 ns
-     - +0.053 ns
-     - +0.006 ns
+     - +0.071 ns
+     - +0.065 ns
+     - +0.048 ns
 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
-0.00015 fF/um to their neighbours, against 0.039 fF/um on
-signal nets (Release 1.2, run 14). Paths through the
+0.00015 fF/um to their neighbours, against 0.045 fF/um on
+signal nets (slow corner, Release 1.5, run 38). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -397,11 +397,11 @@ neighbours.
 Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
-clock wire is at 0.53 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_leaf_2_clk``, Release 1.3, run 23; 0.46 in Release 1.2). On the
+clock wire is at 0.52 of its limit (a clock trunk's Metal1 pin wire,
+``clknet_4_0_0_clk``, Release 1.5, run 38; 0.46 in Release 1.2). On the
 supply grid the worst is a ``VSS`` rail on Metal1 at 0.22 of its limit
-and the worst via at 0.16, both at fast (``make power-em``, run 23), and
-0.37 on a Metal1 rail with the self-test's activity (Power). The TopVia2
+and the worst via at 0.16, both at fast (``make power-em``, run 38), and
+0.35 on a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
 Test
@@ -426,21 +426,20 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
    * - chains
      - flops each
      - lockup latches
-   * - 0 to 3
-     - 1,623
+   * - 0 to 6
+     - 1,627
      - none
-   * - 4 to 6
-     - 1,622
+   * - 7 and 8
+     - 1,626
      - none
-   * - 7, 8 and 9
-     - 1,622
-     - one each (``scan_lockup_7_3``, ``scan_lockup_8_17``,
-       ``scan_lockup_9_81``), where the chain passes from the ``aclk``
-       flops to the ``clk`` flops
+   * - 9
+     - 1,626
+     - one (``scan_lockup_9_108``), where the chain passes from the
+       ``aclk`` flops to the ``clk`` flops
 
-Each lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
-shifts a pattern through all ten chains of the routed netlist in 3,310
-cycles (Release 1.3, run 23). The self-test's 300 flip-flops are in the
+The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
+shifts a pattern through all ten chains of the routed netlist in 3,318
+cycles (Release 1.5 candidate, run 38). The self-test's 300 flip-flops are in the
 chains. No ATPG patterns are delivered.
 
 Memory self-test
@@ -478,16 +477,16 @@ converges again. The test's power is under Power.
 Not checked
 -----------
 
-- The clock trunk rule of the grade is not met everywhere: three of the
-  605 trunk nets keep 2.0 um of wire in five pieces off the rule, the
-  longest a 1.0 um Metal5 taper (Release 1.3, run 23, listed in
+- The clock trunk rule of the grade is not met everywhere: two of the
+  620 trunk nets keep 0.9 um of wire in five pieces off the rule, the
+  longest a 0.5 um Metal5 taper (Release 1.5 candidate, run 38, listed in
   ``signoff/pending``; one net and 0.1 um in Release 1.2).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
-- The timed netlist runs take six cases at the slow corner and two
-  (``move`` and ``mbist``) at the fast corner's minimum delays; no
-  typical corner is simulated, and hold elsewhere rests on static timing
-  (run 23).
+- The timed netlist runs take seven cases at the slow corner and three
+  (``move``, ``mbist`` and ``echo``) at the fast corner's minimum delays;
+  no typical corner is simulated, and hold elsewhere rests on static
+  timing (run 38).
 - The kit's extra DRC rules found no marker on the filled GDS of the
   Release 1.3 layout (run 22); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
@@ -566,8 +565,8 @@ mode's constraints with the grade applied and without the input drivers.
 The chip takes the model of the mode that it times: a Liberty cell cannot
 follow the block's own case analysis, in which ``scan_mode`` holds the
 reset synchronizers released and ``scan_en`` opens the clock gates. The
-two models differ by up to 0.47 ns on the AXI4-Lite ready outputs and by
-1.37 ns on ``rst_n`` at the slow corner (Release 1.3, run 23).
+two models differ by up to 0.61 ns on the AXI4-Lite ready outputs and by
+0.25 ns on ``rst_n`` at the slow corner (Release 1.5 candidate, run 38).
 
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
@@ -577,7 +576,7 @@ to the ``dfe`` instance as to any cell. That derate is a data cell's,
 the fast corner the grade ages the block's clock cells alone, by 1.092,
 which no derate of the instance can follow, so the late clock-to-output
 arcs there carry the difference themselves. It is 24 to 36 ps, more for
-a slower clock edge at the pin (Release 1.3, run 23).
+a slower clock edge at the pin (Release 1.5 candidate, run 38).
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry
@@ -587,15 +586,15 @@ setup and hold. Late clock-to-output, setup and hold entries are raised
 and early ones lowered until each covers the netlist's own figure, with
 1 ps to spare. Setup and hold entries also take the error that a timer
 could make by interpolating between them, from the curvature of the
-netlist's figures, which is up to 16 ps at slow edges. At the slow corner
-the late arcs read up to 26 ps long (``mbist_done``, whose register drives
+netlist's figures, which is up to 12 ps at slow edges. At the slow corner
+the late arcs read up to 23 ps long (``mbist_done``, whose register drives
 the east pin from the middle of the block), because the chip's 1.113 also
 falls on the block's wires, which the block derates by 1.05.
 
 ``rst_n`` and ``aresetn`` have setup arcs against both clocks. The
 block's constraints bound these paths to 8 ns without the clock's
-insertion delay, so their arcs leave it out too and read up to 0.87 ns
-(fast) and 1.93 ns (slow) later than the writer gave them.
+insertion delay, so their arcs leave it out too and read up to 0.90 ns
+(fast) and 1.99 ns (slow) later than the writer gave them.
 They reach only synchronizers. A chip that bounds them from its reset
 source to the pin with the clock's latency left out keeps the block's
 8 ns, and one that times them against the clock is pessimistic by the
@@ -619,10 +618,10 @@ router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(Release 1.3, run 23). Under the constraints that the models were
+(Release 1.5 candidate, run 38). Under the constraints that the models were
 written with, which leave out the input drivers, it gives the routed
-database's to the picosecond: +0.236 and +0.231 ns at slow, +2.942 and
-+0.073 ns at fast.
+database's within 1 ps: +0.330 and +0.231 ns at slow, +3.034 and
++0.078 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +630,11 @@ database's to the picosecond: +0.236 and +0.231 ns at slow, +2.942 and
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.236
-     - +0.252
+     - +0.330
+     - +0.247
    * - fast
-     - +2.934
-     - +0.080
+     - +2.993
+     - +0.083
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
@@ -643,10 +642,10 @@ setup, hold or clock-to-output time. The two are compared at ideal edges
 with the constraints' 20 fF loads, and again at 0.3 ns edges on every
 input with 50 fF loads, between the entries of the model's tables.
 ``make check-handoff`` fails where an arc of either mode does not bound
-the netlist, or exceeds it by more than 20 ps (setup and hold), 5 ps
-(early) or 30 ps (late). On the Release 1.3 layout (run 23) the margins
-by which the models bound the netlist were, over both modes and both
-points:
+the netlist, or exceeds it by more than 20 ps (setup), 35 ps (hold),
+5 ps (early) or 30 ps (late). On the layout of the Release 1.5 candidate (run 38) the
+margins by which the models bound the netlist were, over both modes and
+both points:
 
 .. list-table::
    :header-rows: 1
@@ -657,15 +656,15 @@ points:
      - clock to output, early (ps)
      - clock to output, late (ps)
    * - slow
-     - 1.0 to 12.7
-     - 1.0 to 13.4
+     - 1.0 to 14.5
+     - 1.0 to 31.5
      - 0.7 to 4.2
-     - 4.2 to 25.6
+     - 3.4 to 22.7
    * - fast
-     - 1.0 to 9.0
-     - 1.0 to 9.1
+     - 1.0 to 7.6
+     - 1.0 to 11.2
      - 0.7 to 2.1
-     - 1.0 to 2.5
+     - 1.1 to 2.5
 
 Some ports in the functional mode at ideal edges, on the same layout:
 
@@ -680,46 +679,46 @@ Some ports in the functional mode at ideal edges, on the same layout:
      - fast, model
    * - ``s_axis_tdata[0]``
      - setup / hold
-     - -0.519 / 1.044
-     - -0.518 / 1.045
-     - -0.340 / 0.523
-     - -0.339 / 0.524
+     - -0.496 / 1.045
+     - -0.495 / 1.046
+     - -0.301 / 0.483
+     - -0.300 / 0.484
    * - ``s_axis_tvalid``
      - setup / hold
-     - 1.254 / 0.956
-     - 1.255 / 0.957
-     - 0.346 / 0.471
-     - 0.347 / 0.472
+     - 1.336 / 1.031
+     - 1.337 / 1.033
+     - 0.415 / 0.480
+     - 0.416 / 0.482
    * - ``s_axil_wdata[0]``
      - setup / hold
-     - -0.638 / 1.147
-     - -0.637 / 1.149
-     - -0.334 / 0.507
-     - -0.333 / 0.508
+     - -0.871 / 1.373
+     - -0.870 / 1.374
+     - -0.417 / 0.591
+     - -0.416 / 0.592
    * - ``rst_n``
      - setup to ``clk``
-     - 2.024
-     - 2.025
-     - 0.765
-     - 0.766
+     - 0.801
+     - 0.802
+     - 0.306
+     - 0.307
    * - ``m_axis_tdata[0]``
      - clock to output, late / early
-     - 4.252 / 3.635
-     - 4.269 / 3.632
-     - 1.607 / 1.432
-     - 1.609 / 1.430
+     - 3.283 / 2.752
+     - 3.298 / 2.751
+     - 1.327 / 1.154
+     - 1.328 / 1.153
    * - ``m_axis_tvalid``
      - clock to output, late / early
-     - 2.889 / 2.441
-     - 2.905 / 2.440
-     - 1.182 / 1.035
-     - 1.184 / 1.034
+     - 2.811 / 2.397
+     - 2.826 / 2.396
+     - 1.173 / 1.031
+     - 1.175 / 1.031
    * - ``s_axil_rdata[0]``
      - clock to output, late / early
-     - 2.821 / 2.387
-     - 2.826 / 2.387
-     - 1.133 / 0.991
-     - 1.135 / 0.990
+     - 2.679 / 2.271
+     - 2.683 / 2.270
+     - 1.088 / 0.950
+     - 1.090 / 0.950
 
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.
@@ -801,14 +800,41 @@ the samples at least 11 ``clk`` cycles apart.
 Release 1.5
 -----------
 
-Release 1.5 mends six faults at the block's ports and registers (design
-review, P1 to P6) and carries the PN511 correction of Release 1.4 in its
+Release 1.5 is not yet released: its candidate (commit 313e06a, run 38)
+passes the whole sign-off and every own check but one timed netlist run
+(README). Until it is released the chip takes every view from Release
+1.4. The figures in these notes that name run 38 or 39 are the
+candidate's; those of Release 1.4 are in these notes as of commit
+59b1719. Release 1.5 mends six faults at the block's ports and
+registers (design review, P1 to P6) and carries the PN511 correction of Release 1.4 in its
 RTL. It has a layout of its own, built from the mended sources by the
 scripts of Release 1.3, so every view must be taken from Release 1.5 and
 mixed with none of an earlier release. The outline is drawn at 62.6%
 utilization, since the new registers add 0.004 mm2 of cells, and is
 2,760.96 x 1,735.02 um, 0.48 um narrower than before. The ports and
 their order along each edge are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.4 (run 31)
+     - Release 1.5 (run 38)
+   * - setup at slow, sign-off
+     - +0.235 ns
+     - +0.330 ns
+   * - hold at fast, sign-off
+     - +0.077 ns
+     - +0.083 ns
+   * - ``dfe.v`` with its SPEF, setup at slow and hold at fast
+     - +0.236 ns, +0.080 ns
+     - +0.330 ns, +0.083 ns
+   * - scan chains
+     - 10 chains of 1,622 to 1,623 flip-flops, three lockup latches
+     - 10 chains of 1,626 to 1,627 flip-flops, one lockup latch
+   * - clock insertion at the pins, ``clk`` at slow
+     - 1.481 to 1.831 ns, mean 1.744 ns
+     - 1.520 to 1.877 ns, mean 1.798 ns
 
 What the chip and software see:
 

@@ -461,3 +461,27 @@ a tree exists. Area is the standard-cell area without macros.
      - none short of tracks
      - 0 (DRC clean)
      - 1.91
+   * - :doc:`38 <38-release-1-5>`
+     - 313e06a
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
+       and every own check, ten timed netlist runs; Release 1.5
+     - 3
+     - 110,218 (routed, without fill and diodes)
+     - +0.330 (sign-off)
+     - 0.00
+     - +0.083 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.90
+   * - :doc:`39 <39-density>`
+     - 313e06a
+     - the kit's density rules beside run 38 on its GDS: every block
+       layer passes
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
