@@ -36,4 +36,8 @@ search go 1,000 deep and lets a flip-flop whose source it cannot find end
 no chain. The fix changes the layout from the scan stitch on, so the
 release run (run 38) builds it anew. The own checks that ran after the
 failure on this layout passed (the floorplan, routed-design, clock,
-feed-point, electromigration, crosstalk and grid checks).
+feed-point, electromigration, crosstalk, fill and grid checks and
+equivalence). Of the timed netlist runs, eight passed, ``mbist_abort`` at
+slow failed on 640 violations that the classifier could not assign to a
+pin (run 38 describes the same failure), and ``placement`` was stopped
+after 4,713 s to free the cores for run 38.

@@ -464,7 +464,8 @@ a tree exists. Area is the standard-cell area without macros.
    * - :doc:`38 <38-release-1-5>`
      - 313e06a
      - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
-       and every own check, ten timed netlist runs; Release 1.5
+       and every own check but the timed netlist run of ``mbist_abort``,
+       whose violations were not all sorted; the Release 1.5 candidate
      - 3
      - 110,218 (routed, without fill and diodes)
      - +0.330 (sign-off)
