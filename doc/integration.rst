@@ -389,7 +389,7 @@ and hold at fast in both modes, on the layout of the Release 1.5 candidate (run 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
 0.00015 fF/um to their neighbours, against 0.045 fF/um on
-signal nets (slow corner, Release 1.5, run 38). Paths through the
+signal nets (slow corner, Release 1.5 candidate, run 38). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -398,7 +398,7 @@ Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
 clock wire is at 0.52 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_4_0_0_clk``, Release 1.5, run 38; 0.46 in Release 1.2). On the
+``clknet_4_0_0_clk``, Release 1.5 candidate, run 38; 0.46 in Release 1.2). On the
 supply grid the worst is a ``VSS`` rail on Metal1 at 0.22 of its limit
 and the worst via at 0.16, both at fast (``make power-em``, run 38), and
 0.35 on a Metal1 rail with the self-test's activity (Power). The TopVia2
@@ -819,7 +819,7 @@ their order along each edge are unchanged.
 
    * - figure
      - Release 1.4 (run 31)
-     - Release 1.5 (run 38)
+     - Release 1.5 candidate (run 38)
    * - setup at slow, sign-off
      - +0.235 ns
      - +0.330 ns
