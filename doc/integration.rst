@@ -32,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, Release 1.5,
-run 38), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.5
+candidate, run 38), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
