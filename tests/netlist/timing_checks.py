@@ -152,11 +152,16 @@ def read_sdf(path, names, values):
 
 
 def pins_by_limit(check, limit, entries):
+    """Pins whose SDF limit for the check is the one reported. A negative setup or hold limit acts through the
+    models' delayed inputs, and the check itself then runs, and is reported, with a limit of 0 (IEEE 1364-2005,
+    negative timing checks)."""
     pins = set()
     for kind, index in SDF_LIMITS.get(check, []):
         for entry_kind, entry_pins, limits in entries:
-            if entry_kind == kind and index < len(limits) and limits[index] is not None \
-                    and abs(limits[index] - limit) <= 1 and entry_pins:
+            if entry_kind != kind or index >= len(limits) or limits[index] is None or not entry_pins:
+                continue
+            applied = max(limits[index], 0) if check in ("$setup", "$hold") else limits[index]
+            if abs(applied - limit) <= 1:
                 pins.add(entry_pins[0])
     return pins
 
