@@ -19,7 +19,7 @@ same 0.1 ns.
 Both constraint files add this tolerance to the uncertainty of every path
 between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
 hold against 0.24 ns and 0.05 ns within one clock. The flow repairs hold
-against it, and on the layout of the Release 1.5 candidate (run 38) no crossing is among
+against it, and on the layout of Release 1.5 (run 41) no crossing is among
 the ten worst hold paths at the fast corner, which are AXI4-Lite inputs
 (from 0.083 ns) and SRAM inputs. Every crossing meets setup at the slow
 corner by more than 2.6 ns. A wider tolerance would need more hold repair
@@ -32,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, Release 1.5
-candidate, run 38), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.5,
+run 41), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
 sustained workload (104.5 mW at 1.2 V) is 0.53 mV (0.044%) on ``VDD`` and
-0.56 mV (0.046%) on ``VSS`` (Release 1.5 candidate, run 38). Nearly all of the 2%
+0.56 mV (0.046%) on ``VSS`` (Release 1.5, run 41). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -238,15 +238,15 @@ the sign-off's drop (10th to 90th percentile). The drops:
      - supply
      - ``VDD``
      - ``VSS``
-   * - sign-off (Release 1.5 candidate, run 38)
+   * - sign-off (Release 1.5, run 41)
      - 1.2 V, 104.5 mW
      - 0.53 mV (0.044%)
      - 0.56 mV (0.046%)
-   * - layout tool, slow (run 38)
+   * - layout tool, slow (run 41)
      - 1.08 V, 66.9 mW
      - 0.68 mV (0.063%)
      - 0.66 mV (0.061%)
-   * - layout tool, fast (run 38)
+   * - layout tool, fast (run 41)
      - 1.32 V, 98.6 mW
      - 0.80 mV (0.060%)
      - 0.75 mV (0.057%)
@@ -265,7 +265,7 @@ then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-layout of the Release 1.5 candidate (run 38):
+layout of the Release 1.5 (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(Release 1.5 candidate, run 39):
+(Release 1.5, run 39):
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,7 @@ The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
 is 1.851 to 2.263 ns (skew 0.413 ns), up to 0.143 ns later than without
 fill, and at fast 0.820 to 0.975 ns (skew 0.155 ns), up to 0.061 ns later
-(Release 1.5 candidate, run 38). A chip that balances its clock to the block's insertion should
+(Release 1.5, run 41). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -360,7 +360,7 @@ The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
 of parasitics. Setup is at slow in the functional mode, which binds it,
-and hold at fast in both modes, on the layout of the Release 1.5 candidate (run 38):
+and hold at fast in both modes, on the layout of Release 1.5 (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ and hold at fast in both modes, on the layout of the Release 1.5 candidate (run 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
 0.00015 fF/um to their neighbours, against 0.045 fF/um on
-signal nets (slow corner, Release 1.5 candidate, run 38). Paths through the
+signal nets (slow corner, Release 1.5, run 41). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -398,9 +398,9 @@ Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
 clock wire is at 0.52 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_4_0_0_clk``, Release 1.5 candidate, run 38; 0.46 in Release 1.2). On the
+``clknet_4_0_0_clk``, Release 1.5, run 41; 0.46 in Release 1.2). On the
 supply grid the worst is a ``VSS`` rail on Metal1 at 0.22 of its limit
-and the worst via at 0.16, both at fast (``make power-em``, run 38), and
+and the worst via at 0.16, both at fast (``make power-em``, run 41), and
 0.35 on a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
@@ -439,7 +439,7 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,318
-cycles (Release 1.5 candidate, run 38). The self-test's 300 flip-flops are in the
+cycles (Release 1.5, run 41). The self-test's 300 flip-flops are in the
 chains. No ATPG patterns are delivered.
 
 Memory self-test
@@ -479,16 +479,16 @@ Not checked
 
 - The clock trunk rule of the grade is not met everywhere: two of the
   620 trunk nets keep 0.9 um of wire in five pieces off the rule, the
-  longest a 0.5 um Metal5 taper (Release 1.5 candidate, run 38, listed in
+  longest a 0.5 um Metal5 taper (Release 1.5, run 41, listed in
   ``signoff/pending``; one net and 0.1 um in Release 1.2).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
 - The timed netlist runs take seven cases at the slow corner and three
   (``move``, ``mbist`` and ``echo``) at the fast corner's minimum delays;
   no typical corner is simulated, and hold elsewhere rests on static
-  timing (run 38).
+  timing (run 41).
 - The kit's extra DRC rules found no marker on the filled GDS of the
-  Release 1.3 layout (run 22); the release run itself does not run them.
+  Release 1.5 layout (run 42); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
   coupling through floating fill to a switching neighbour.
 - The electromigration limits are graded with an activation energy and
@@ -566,7 +566,7 @@ The chip takes the model of the mode that it times: a Liberty cell cannot
 follow the block's own case analysis, in which ``scan_mode`` holds the
 reset synchronizers released and ``scan_en`` opens the clock gates. The
 two models differ by up to 0.61 ns on the AXI4-Lite ready outputs and by
-0.25 ns on ``rst_n`` at the slow corner (Release 1.5 candidate, run 38).
+0.25 ns on ``rst_n`` at the slow corner (Release 1.5, run 41).
 
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
@@ -576,7 +576,7 @@ to the ``dfe`` instance as to any cell. That derate is a data cell's,
 the fast corner the grade ages the block's clock cells alone, by 1.092,
 which no derate of the instance can follow, so the late clock-to-output
 arcs there carry the difference themselves. It is 24 to 36 ps, more for
-a slower clock edge at the pin (Release 1.5 candidate, run 38).
+a slower clock edge at the pin (Release 1.5, run 41).
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry
@@ -618,7 +618,7 @@ router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(Release 1.5 candidate, run 38). Under the constraints that the models were
+(Release 1.5, run 41). Under the constraints that the models were
 written with, which leave out the input drivers, it gives the routed
 database's within 1 ps: +0.330 and +0.231 ns at slow, +3.034 and
 +0.078 ns at fast.
@@ -643,7 +643,7 @@ with the constraints' 20 fF loads, and again at 0.3 ns edges on every
 input with 50 fF loads, between the entries of the model's tables.
 ``make check-handoff`` fails where an arc of either mode does not bound
 the netlist, or exceeds it by more than 20 ps (setup), 35 ps (hold),
-5 ps (early) or 30 ps (late). On the layout of the Release 1.5 candidate (run 38) the
+5 ps (early) or 30 ps (late). On the layout of Release 1.5 (run 41) the
 margins by which the models bound the netlist were, over both modes and
 both points:
 
@@ -800,12 +800,9 @@ the samples at least 11 ``clk`` cycles apart.
 Release 1.5
 -----------
 
-Release 1.5 is not yet released: its candidate (commit 313e06a, run 38)
-passes the whole sign-off and every own check but one timed netlist run
-(README). Until it is released the chip takes every view from Release
-1.4. The figures in these notes that name run 38 or 39 are the
-candidate's; those of Release 1.4 are in these notes as of commit
-59b1719. Release 1.5 mends six faults at the block's ports and
+Release 1.5 is commit ef720ef (run 41). It passes the whole sign-off
+under the release bars and every own check (README). Release 1.4's
+figures are in these notes as of commit 59b1719. Release 1.5 mends six faults at the block's ports and
 registers (design review, P1 to P6) and carries the PN511 correction of Release 1.4 in its
 RTL. It has a layout of its own, built from the mended sources by the
 scripts of Release 1.3, so every view must be taken from Release 1.5 and
@@ -819,7 +816,7 @@ their order along each edge are unchanged.
 
    * - figure
      - Release 1.4 (run 31)
-     - Release 1.5 candidate (run 38)
+     - Release 1.5 (run 41)
    * - setup at slow, sign-off
      - +0.235 ns
      - +0.330 ns

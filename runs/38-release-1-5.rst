@@ -125,3 +125,6 @@ fails, so that trace did not run. In Release 1.4 the same case sorted all
 which differs from this one from the scan stitch on, gave the same kind
 of failure (2,142 violations, 640 problems). The cause was not found
 before the session's end, and no further release run was possible.
+
+The cause was found after this run: the classifier did not match the
+simulator's limit of 0 to the SRAMs' negative SDF limits (run 40).

@@ -486,3 +486,41 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - TM2.c only (TopMetal2, the chip's)
      - 
+   * - :doc:`40 <40-negative-limits>`
+     - ef720ef
+     - the timed netlist run of ``mbist_abort`` at slow again on run 38's
+       netlist, with negative SDF limits matched as the 0 the simulator
+       reports: all 923 violations inside the reset windows
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`41 <41-release-1-5>`
+     - ef720ef
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
+       and every own check, the ten timed netlist runs among them;
+       Release 1.5, run 38's layout
+     - 3
+     - 110,218 (routed, without fill and diodes)
+     - +0.330 (sign-off)
+     - 0.00
+     - +0.083 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.90
+   * - :doc:`42 <42-extra-drc>`
+     - 313e06a
+     - the kit's extra DRC rules on run 38's GDS, which equals run 41's
+       but for its dates: no marker
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
