@@ -112,3 +112,14 @@ Each run annotated 107,932 of 107,932 cells, 426,552 of 426,552 paths,
 every timing check (286,994 at slow, 286,993 at fast) and 283,400 of
 283,472 wires. ``mbist_abort`` at slow sorts its 923 violations into the
 same 8 classes as run 40.
+
+Hold buffers
+------------
+
+Counted after the run on its routed netlist (``build/dfe/final.v``), by
+instance name, with a short script that was not kept: 2,265 cells carry
+the hold repair's names (2,021 buffers and 244 delay cells), in 1,765
+chains. 1,244 chains end only at scan data inputs (SCD), 11 at SCD and D,
+139 at flip-flop data inputs, 282 at SRAM inputs (195 of them ``A_DIN``)
+and 87 in other logic. On the Release 1.3 layout the route stages had
+added about 3,300 (run 25).

@@ -1,5 +1,5 @@
 Run 42: the kit's extra DRC rules on the Release 1.5 layout
-==========================================================
+===========================================================
 
 ``make extra-drc`` in the clone of run 38 (commit 313e06a), on its filled
 GDS, from 09:30 to 10:52 UTC, beside the release run (run 41), whose GDS
