@@ -74,7 +74,7 @@
       "+case=move_reset",
       "+case=registers,spacing,resets,pn_drop",
       "+case=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_min,clear_on_read,fairness +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_min,clear_on_read,fairness,reset_write_offer,read_taken_reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_min,announce +verilator+rand+reset+1",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2",
       "+case=mbist",

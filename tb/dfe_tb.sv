@@ -111,6 +111,7 @@ module dfe_tb;
   longint      channel_reset_end = -5;
   longint      pin_start = START_CYCLE - 1;
   longint      pin_end = START_CYCLE - 1;
+  int          pulses = 0;
 
   // case
   logic [31:0] counts [2];
@@ -138,6 +139,7 @@ module dfe_tb;
   // AXI latencies from the push of a transfer at a drive point in the high half of aclk
   int          read_latency = 0;
   int          write_latency = 0;
+  int          response_latency = 0;
 
   // Flops of the AXI handshake that the other clock's domain reads, as loaded at the edge that starts cycle
   // crossing_cycle: {request, request_write, request_address, request_data, request_strobe} on aclk, then
@@ -535,9 +537,11 @@ module dfe_tb;
           "announce": run_announce();
           "clear_on_read": run_clear_on_read();
           "fairness": run_fairness();
+          "reset_write_offer": run_reset_write_offer();
+          "read_taken_reset": run_read_taken_reset();
           default: begin
             fail({"no test ", name, ": reset_min, reset_sweep, reset_sweep_read, reset_sweep_write, announce, ",
-                  "clear_on_read or fairness"});
+                  "clear_on_read, fairness, reset_write_offer or read_taken_reset"});
             wait_cycles(1);
           end
         endcase
@@ -781,6 +785,105 @@ module dfe_tb;
     end
     $display("clear-on-read: a drop up to %0d edges after the address handshake of a read of DROPPED counts to it, %s",
              switched - 1, "later ones to the next read");
+  endtask
+
+  // Clear-on-read registers under reads whose response the master takes, with aresetn falling from 0.5 ns before
+  // (the read is lost) to 12 ns after the edge of the R handshake: DROPPED from samples dropped, SYNC_IGNORED from
+  // field syncs in the first 1,024 samples and STATUS[2] from clamped offset writes, then MOVES from two commit
+  // points, each with an offset request.
+  task automatic run_read_taken_reset();
+    real delays [8] = '{0.5, 2.0, 4.0, 6.0, 7.9, 8.5, 12.0, -0.5};
+    real move_delays [2] = '{0.5, 7.9};
+    longint dropped_base;
+    longint launch;
+    longint field;
+    int tag;
+    start_own_test(WATCHDOG_SHORT + 2 * WATCHDOG_COMMIT);
+    dropped_base = u_monitor.dropped;
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    u_axi.push(0, ID, 0, 4'hF, 0, 0, CHECK_OKAY, tag);
+    wait_operation(tag);
+    response_latency = int'(u_axi.response_cycle[tag] - launch);
+    stream_steady = 1;
+    next_regular = cycle_now + 3;
+    stream_on = 1;
+
+    foreach (delays[index]) begin
+      stream_drops = 1;
+      wait_cycles(SPACING * 10);
+      check_taken_read(DROPPED, delays[index], 32'hFFFF, 32'(u_monitor.dropped - dropped_base));
+      dropped_base = u_monitor.dropped;
+
+      // Past 1,024 samples from the reset a field sync would be taken instead.
+      if (u_monitor.accepted > 900)
+        fail("too many samples for field syncs to be ignored");
+      field_sync_sample = offered + 1;
+      wait_cycles(SPACING * 3);
+      check_taken_read(SYNC_IGNORED, delays[index], 32'hFFFF, 1);
+
+      write_register(FB_OFFSET, 0);
+      check_taken_read(STATUS, delays[index], 4, 4);
+    end
+    $display("read taken before aresetn: DROPPED, SYNC_IGNORED and STATUS[2] cleared once with aresetn %s",
+             "from 0.5 ns before to 12 ns after the R handshake");
+
+    // A field sync taken after 1,024 samples, and a request that commits at its commit point. rst_n first empties
+    // the queue of flagged samples, which the field syncs above have filled.
+    pulse_resets(1, 0, 0, "rst_n before the commit points");
+    foreach (move_delays[index]) begin
+      field = offered + 1100;
+      field_sync_sample = field;
+      write_register(FB_OFFSET + 12'(4 * index), 32'(1000 + 64 * index));
+      while (offered < field + COMMIT_DISTANCE + 4)
+        @(negedge clk);
+      check_taken_read(MOVES, move_delays[index], 32'h001F_FFFF, {11'd0, 5'(index), 16'd1});
+    end
+    $display("read taken before aresetn: MOVES cleared once with aresetn 0.5 and 7.9 ns after the R handshake, %0d cycles",
+             cycle_now);
+  endtask
+
+  // A read of a clear-on-read register with aresetn falling delay ns after the edge at which the master takes its
+  // response (before that edge if negative, which loses the read) and low for 64 ns, then a read after the release.
+  // Drops go on until 5 samples after the release. The two reads must return the count and those drops once: a read
+  // that the master took clears what it returned, and a lost one clears nothing.
+  task automatic check_taken_read(input logic [11:0] address, input real delay, input logic [31:0] mask,
+                                  input logic [31:0] count);
+    longint launch;
+    longint dropped_before;
+    int tag;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] total;
+    if (count == 0)
+      fail($sformatf("no event to read from 0x%03h", address));
+    dropped_before = u_monitor.dropped;
+    wait_axi_idle();
+    align_to_aclk();
+    launch = cycle_now;
+    pulse_after(0, 1, (response_latency - 0.5) * period_ns + delay, 64.0);
+    u_axi.push(0, address, 0, 4'hF, 0, 0, CHECK_NONE, tag);
+    wait_operation(tag);
+    if (!u_axi.lost[tag] && u_axi.response_cycle[tag] != launch + response_latency)
+      fail($sformatf("the read of 0x%03h was answered in cycle %0d, not %0d", address, u_axi.response_cycle[tag],
+                     launch + response_latency));
+    if (u_axi.lost[tag] == (delay > 0))
+      fail($sformatf("the read of 0x%03h with aresetn falling %s its R handshake was %s", address, side(delay),
+                     answer(tag)));
+    first = u_axi.lost[tag] ? 0 : u_axi.read_data[tag] & mask;
+    wait_pulses();
+    wait_cycles(SPACING * 5);
+    stream_drops = 0;
+    wait_cycles(SPACING * 2);
+    read_register(address, second);
+    second &= mask;
+    total = address == DROPPED ? count + 32'(u_monitor.dropped - dropped_before) : count;
+    if ((!u_axi.lost[tag] && first < count) || first + second !== total)
+      fail({$sformatf("0x%03h read with aresetn falling %s the edge of its R handshake ", address, side(delay)),
+            $sformatf("(%s), then after the release returns 0x%0h; expected 0x%0h: ",
+                      u_axi.lost[tag] ? "lost" : $sformatf("returned 0x%0h", first), second, total - first),
+            "a read whose response the master took must clear what it returned, and a lost read nothing"});
   endtask
 
   // A write presented 4 clk edges after the first of back-to-back reads, with its channels in each order, then a
@@ -1177,6 +1280,42 @@ module dfe_tb;
     join_none
   endtask
 
+  // Resets that fall delay ns from now and rise length ns later, at any point of the clock. From the fall the schedule
+  // holds them low at the drive points, and from the rise high. pulses counts those not yet risen.
+  task automatic pulse_after(input bit datapath, input bit channel, input real delay, input real length);
+    pulses++;
+    fork
+      begin
+        #(delay);
+        if (datapath) begin
+          rst_n = 0;
+          reset_start = cycle_now;
+          reset_end = watchdog_cycle + 1;
+        end
+        if (channel) begin
+          aresetn = 0;
+          channel_reset_start = cycle_now;
+          channel_reset_end = watchdog_cycle + 1;
+        end
+        #(length);
+        if (datapath) begin
+          rst_n = 1;
+          reset_end = cycle_now;
+        end
+        if (channel) begin
+          aresetn = 1;
+          channel_reset_end = cycle_now;
+        end
+        pulses--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_pulses();
+    while (pulses > 0)
+      @(negedge clk);
+  endtask
+
   // A transfer presented as rst_n falls must wait until the release has passed the synchronizers (the master's
   // ready check), and then complete.
   task automatic present_in_reset(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -1191,6 +1330,126 @@ module dfe_tb;
     if (u_axi.lost[tag] || u_axi.response[tag] !== OKAY || (!write && u_axi.read_data[tag] !== data))
       fail($sformatf("%s of 0x%03h presented as rst_n fell answered %0d with 0x%08h, expected OKAY after the release",
                      write ? "write" : "read", address, u_axi.response[tag], u_axi.read_data[tag]));
+  endtask
+
+  // Names are returned as strings, not as ternaries of literals, which Verilator pads to one width.
+  function automatic string answer(input int tag);
+    if (u_axi.lost[tag])
+      return "lost";
+    if (u_axi.response[tag] === OKAY)
+      return "OKAY";
+    if (u_axi.response[tag] === SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", u_axi.response[tag]);
+  endfunction
+
+  function automatic string side(input real offset);
+    if (offset < 0)
+      return $sformatf("%.1f ns before", -offset);
+    return $sformatf("%.1f ns after", offset);
+  endfunction
+
+  // Transfers offered to the idle slave as rst_n falls for 72 ns. One the slave took nothing of before the fall is a
+  // new transfer: after the release it must complete OKAY and take effect. A write with a channel taken before the
+  // fall must answer SLVERR, and MOVE_MIN then holds its reset value.
+  task automatic run_reset_write_offer();
+    real falls [3] = '{3.0, -3.0, 13.0};
+    int address_edges [9] = '{0, 0, 0, 0, 0, 1, 2, 3, 4};
+    int data_edges [9] = '{2, 0, 1, 3, 4, 0, 0, 0, 0};
+    int taken_address [4] = '{0, 0, 3, 8};
+    int taken_data [4] = '{3, 8, 0, 0};
+    int tag;
+    logic [31:0] value = 32'h100;
+    start_own_test(WATCHDOG_SHORT);
+
+    foreach (falls[index]) begin
+      foreach (address_edges[order]) begin
+        value++;
+        offer_around_reset(1, address_edges[order], data_edges[order], falls[index], 0, MOVE_MIN, value, tag);
+        check_offer(tag, $sformatf("write of MOVE_MIN with AWVALID from edge %0d and WVALID from edge %0d, %s %s edge 0",
+                                   address_edges[order], data_edges[order], "rst_n falling", side(falls[index])), 0,
+                    value);
+      end
+
+      // a read, with MOVE_MIN away from its reset value before the fall
+      write_register(MOVE_MIN, TEST_VALUE[4]);
+      offer_around_reset(0, 0, 0, falls[index], 0, MOVE_MIN, 0, tag);
+      check_offer(tag, $sformatf("read of MOVE_MIN with ARVALID from edge 0, rst_n falling %s edge 0", side(falls[index])),
+                  0, RESET_VALUE[4]);
+    end
+    $display("reset write offer: writes and reads offered as rst_n falls, nothing taken before it, %s",
+             "complete OKAY after the release");
+
+    // one channel taken before the fall, the other offered during the reset or after the release
+    foreach (taken_address[order]) begin
+      offer_around_reset(1, taken_address[order], taken_data[order], 0, 1, MOVE_MIN, TEST_VALUE[4], tag);
+      check_offer(tag, $sformatf("write of MOVE_MIN with AWVALID from edge %0d and WVALID from edge %0d, %s",
+                                 taken_address[order], taken_data[order], "rst_n falling 3 ns after the first handshake"),
+                  1, RESET_VALUE[4]);
+    end
+    $display("reset write offer: writes with a channel taken before rst_n fell answer SLVERR");
+  endtask
+
+  // A transfer offered to the idle slave around a 72 ns pulse of rst_n. Edges count from edge 0, the first at which
+  // the slave sees a valid. AWVALID or ARVALID rises for edge address_edge and WVALID for edge data_edge, each held
+  // until taken. rst_n falls fall ns after edge 0, or with taken_first 3 ns after the edge of the first handshake.
+  task automatic offer_around_reset(input bit write, input int address_edge, input int data_edge, input real fall,
+                                    input bit taken_first, input logic [11:0] address, input logic [31:0] data,
+                                    output int tag);
+    int last_edge = address_edge > data_edge ? address_edge : data_edge;
+    bit pulsed = !taken_first;
+    wait_axi_idle();
+    align_to_aclk();
+    u_axi.push(write, address, data, 4'hF, 0, 0, CHECK_NONE, tag);
+
+    // The master starts the transfer at the next aclk edge and sets the pins for edge 0 at the drive point after it,
+    // so a later channel is held back just after that edge.
+    @(posedge aclk);
+    #1;
+    if (write) begin
+      u_axi.next_awvalid = address_edge == 0;
+      u_axi.next_wvalid = data_edge == 0;
+    end
+    if (!taken_first)
+      pulse_after(1, 0, 2 * period_ns + fall - 1.0, 72.0);
+    for (int step = 0; step < last_edge || !pulsed; step++) begin
+      @(posedge aclk);
+      #1;
+      if (!pulsed && u_axi.first_taken[tag] >= 0) begin
+        pulse_after(1, 0, 2.0, 72.0);
+        pulsed = 1;
+      end
+      if (write && address_edge == step + 1)
+        u_axi.next_awvalid = 1;
+      if (write && data_edge == step + 1)
+        u_axi.next_wvalid = 1;
+    end
+    wait_operation(tag);
+    wait_pulses();
+  endtask
+
+  task automatic check_offer(input int tag, input string what, input bit taken_first, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] expected = OKAY;
+    string wanted = "OKAY";
+    string rule = "the slave took nothing before rst_n fell, so this is a new transfer";
+    if (taken_first) begin
+      expected = SLVERR;
+      wanted = "SLVERR";
+      rule = "a transfer that the slave had accepted when rst_n fell completes with SLVERR";
+    end
+    if ((u_axi.first_taken[tag] >= 0 && u_axi.first_taken[tag] <= u_axi.reset_fall_cycle) != taken_first)
+      fail($sformatf("%s: first handshake in cycle %0d with rst_n falling in cycle %0d, which the case does not allow",
+                     what, u_axi.first_taken[tag], u_axi.reset_fall_cycle));
+    if (u_axi.op_write[tag]) begin
+      read_register(MOVE_MIN, data);
+      what = {what, ": answered ", answer(tag), ", then MOVE_MIN reads"};
+    end else begin
+      data = u_axi.read_data[tag];
+      what = {what, ": answered ", answer(tag), " with"};
+    end
+    if (u_axi.lost[tag] || u_axi.response[tag] !== expected || data !== value)
+      fail($sformatf("%s 0x%0h; expected %s and 0x%0h: %s", what, data, wanted, value, rule));
   endtask
 
   // A reset pulse at every clk cycle from the address handshake of one transfer until its response, over a read,
