@@ -175,13 +175,15 @@ module dfe_axil_slave (
           end
         end
 
-        // A channel that was offered but not accepted opens again
+        // A channel that was offered but not accepted opens again. Only a write with a channel
+        // accepted is cancelled by rst_n: with the readies gated, both channels offered in turn can
+        // keep the state here through the reset, and the write is then new after the release.
         SLAVE_WRITE_CHANNELS: begin
           awready_register <= ~address_offer & ~address_held;
           wready_register <= ~data_offer & ~data_held;
           address_taken <= address_held;
           data_taken <= data_held;
-          if (aclk_datapath_reset) begin
+          if (aclk_datapath_reset & (address_held | data_held)) begin
             cancelled <= 1'b1;
           end
           if (write_complete & (cancelled | aclk_datapath_reset)) begin

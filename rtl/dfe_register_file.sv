@@ -146,7 +146,10 @@ module dfe_register_file #(
     end
   end
 
-  assign response_taken = acknowledge & ~request & ~handshake_reset;
+  // No reset term: a reset that ends a read before the master takes it clears the acknowledge
+  // at least two clk edges before the request's fall is seen, while a reset just after the R
+  // handshake must not stop the clear
+  assign response_taken = acknowledge & ~request;
 
   always_ff @(posedge clk) begin
     if (access_start) begin
