@@ -213,9 +213,10 @@ AXI4-Lite slave
 The slave serves one transfer at a time. A write needs its address and
 data, which may come in either order or together, and counts as requested
 from the first of them. When a read and a write are both requested, the
-kind that was not served last goes first (the read, after ``aresetn``), so
-a waiting transfer is served after at most one transfer of the other
-kind. ``AWPROT`` and ``ARPROT`` are
+kind that was not served last goes first (the read, after ``aresetn``; a
+transfer that ``rst_n`` holds off when its turn comes counts as served), so
+a waiting transfer is served after at most one transfer of the other kind,
+and one more for each ``rst_n`` while it waits. ``AWPROT`` and ``ARPROT`` are
 not present. Every address returns ``OKAY`` unless ``rst_n`` cancels the
 transfer (``SLVERR``, above). Reads of unmapped addresses return zero and
 writes to them, or to read-only fields, have no effect. ``WSTRB`` is
