@@ -152,16 +152,16 @@ def read_sdf(path, names, values):
 
 
 def pins_by_limit(check, limit, entries):
-    """Pins whose SDF limit for the check is the one reported. A negative setup or hold limit acts through the
-    models' delayed inputs, and the check itself then runs, and is reported, with a limit of 0 (IEEE 1364-2005,
-    negative timing checks)."""
+    """Pins whose SDF limit for the check is the one reported, or every pin with the check for no limit. A negative
+    setup or hold limit acts through the models' delayed inputs, and the check itself then runs, and is reported,
+    with a limit of 0 (IEEE 1364-2005, negative timing checks)."""
     pins = set()
     for kind, index in SDF_LIMITS.get(check, []):
         for entry_kind, entry_pins, limits in entries:
             if entry_kind != kind or index >= len(limits) or limits[index] is None or not entry_pins:
                 continue
             applied = max(limits[index], 0) if check in ("$setup", "$hold") else limits[index]
-            if abs(applied - limit) <= 1:
+            if limit is None or abs(applied - limit) <= 1:
                 pins.add(entry_pins[0])
     return pins
 
@@ -170,6 +170,11 @@ def pin_of(row, entries, pins, wires, changes):
     """The pin whose limit the violation names and whose net changed at one of its two times."""
     time, name, cell, check, reference, event, limit, short = row
     candidates = pins_by_limit(check, limit, entries)
+    # With delayed inputs on a cell, the simulator may also move a positive setup or hold limit by the difference of
+    # the delays of the clock and the data, so the reported limit fits no SDF limit. Every pin with such a check is
+    # then a candidate, and the trace must show which one changed.
+    if not candidates and check in ("$setup", "$hold"):
+        candidates = pins_by_limit(check, None, entries)
     # The report gives the data pin's time as t_event for setup and hold, the reset pin's as t_ref for recovery and
     # removal, and both ends of a pulse for width.
     moments = {"$setup": [event], "$hold": [event], "$recovery": [reference], "$removal": [reference]}
@@ -409,10 +414,10 @@ def main():
                          f"limit {limit} short by {short}")
             continue
         if pin is None and holding and domain is not None and seen and len(seen) > repeats[row] \
-                and not cell.startswith("RM_IHPSG13_"):
+                and not cell.startswith("RM_IHPSG13_2P_"):
             # The trace shows more of the candidate pins changing together than checks fired, so the one that fired
-            # stays open. On a flip-flop every candidate has the same clock and so the same window, which holds
-            # the violation: it is classed under all of them.
+            # stays open. On a flip-flop or a single-port SRAM every candidate has the same clock and so the same
+            # window, which holds the violation: it is classed under all of them.
             pin = "/".join(sorted(seen))
         if pin is None:
             if arguments.needs and not traced and len(candidates) > 1:
