@@ -524,3 +524,79 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 0 (862 rules)
      - 
+   * - :doc:`43 <43-reset-faults>`
+     - 70963e7
+     - the tests of P7 and P8 fail on the Release 1.5 RTL and pass on the
+       mended RTL; the mended RTL laid out to the filled GDS in the
+       working build
+     - 3
+     - 89,164 synthesized
+     - +0.26 (flow, routed)
+     - 0.00
+     - 
+     - 
+     - 0 (router)
+     - 
+   * - :doc:`44 <44-release-1-6-attempt>`
+     - afdf207
+     - fresh clone, ``make signoff`` under ``--release``: layout and
+       hand-off as run 43, sign-off killed by the host's memory after 22
+       checks passed
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`45 <45-density>`
+     - afdf207
+     - the kit's density rules on run 43's GDS, which equals the release
+       runs' but for its dates
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TM2.c only (TopMetal2, the chip's)
+     - 
+   * - :doc:`46 <46-release-1-6>`
+     - afdf207
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
+       and every own check but the timed run of ``mbist_abort`` at slow,
+       whose classifier failed; the Release 1.6 candidate, run 43's layout
+     - 3
+     - 111,122 (routed, without fill and diodes)
+     - +0.255 (sign-off)
+     - 0.00
+     - +0.085 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
+   * - :doc:`47 <47-extra-drc>`
+     - afdf207
+     - the kit's extra DRC rules on run 43's GDS, which equals the release
+       runs' but for its dates: no marker
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
+   * - :doc:`48 <48-unfitted-limits>`
+     - 78b3370
+     - the timed netlist run of ``mbist_abort`` at slow again on run 46's
+       netlist, with limits that fit no SDF limit put to a pin by the
+       trace: all 6,680 violations inside the reset windows
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
