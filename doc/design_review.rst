@@ -388,3 +388,41 @@ Release 1.5's (run 33).
      - medium
      - The reset ``MU_FB`` is ``48 / CLUSTERS`` (specification, Sizes).
      - ``make sizes`` (the ``convergence`` case at 3, 8 and 10 clusters)
+
+Reset faults of Release 1.5
+---------------------------
+
+Testing Release 1.5 from its interface found two faults in the handling
+of a reset that meets a transfer. Both break a rule of the interface. They
+are corrected in the RTL of the Release 1.6 candidate, which has a layout
+of its own. Each test failed on the Release 1.5 RTL and passes on the
+candidate's (run 43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P7
+     - A write whose two channels were offered while ``rst_n`` held the
+       readies low, with nothing accepted before the fall, was answered
+       ``SLVERR`` after the release and had no effect.
+     - medium
+     - Only a write with a channel accepted while the synchronized
+       ``rst_n`` is seen is cancelled.
+     - ``+test=reset_write_offer`` (writes and reads offered as ``rst_n``
+       falls, and writes with a channel taken before it)
+   * - P8
+     - A read of a clear-on-read register whose response the master took
+       cleared nothing if ``aresetn`` fell within a ``clk`` period after
+       the R handshake, so its count was returned twice.
+     - medium
+     - The clear follows the acknowledge and the request's fall alone,
+       without the synchronized resets.
+     - ``+test=read_taken_reset`` (``DROPPED``, ``SYNC_IGNORED``,
+       ``STATUS[2]`` and ``MOVES``, ``aresetn`` from 0.5 ns before to
+       12 ns after the handshake)

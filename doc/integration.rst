@@ -19,9 +19,9 @@ same 0.1 ns.
 Both constraint files add this tolerance to the uncertainty of every path
 between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
 hold against 0.24 ns and 0.05 ns within one clock. The flow repairs hold
-against it, and on the layout of Release 1.5 (run 41) no crossing is among
-the ten worst hold paths at the fast corner, which are AXI4-Lite inputs
-(from 0.083 ns) and SRAM inputs. Every crossing meets setup at the slow
+against it, and on the layout of the Release 1.6 candidate (run 46) no crossing is among
+the ten worst hold paths at the fast corner, which are all AXI4-Lite
+inputs (from 0.085 ns). Every crossing meets setup at the slow
 corner by more than 2.6 ns. A wider tolerance would need more hold repair
 inside the block.
 
@@ -32,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, Release 1.5,
-run 41), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.6 candidate,
+run 46), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -45,32 +45,32 @@ run 41), and are the same in both modes.
      - maximum (ns)
    * - ``clk``
      - slow
-     - 1.520
-     - 1.798
-     - 1.877
+     - 1.403
+     - 1.724
+     - 1.822
    * - ``clk``
      - fast
-     - 0.687
-     - 0.800
-     - 0.838
+     - 0.658
+     - 0.776
+     - 0.836
    * - ``aclk``
      - slow
-     - 1.782
-     - 1.789
-     - 1.813
+     - 1.773
+     - 1.780
+     - 1.806
    * - ``aclk``
      - fast
-     - 0.758
-     - 0.768
-     - 0.779
+     - 0.760
+     - 0.764
+     - 0.776
 
 The chip balances its tree to the mean of ``clk`` and brings ``aclk`` to
 its pin within the tolerance of ``clk``, so it must give its tree builder
 that mean for the block's clock pins in place of the maximum, which a tree
 builder may take from the models. The block's ``aclk`` tree is
 delayed at its root to meet the mean of ``clk`` when the trees are built,
-and on the routed block its mean arrives 0.009 ns earlier at the slow
-corner and 0.033 ns earlier at the fast one. The chip derates these figures as it
+and on the routed block its mean arrives 0.056 ns later at the slow
+corner and 0.012 ns earlier at the fast one. The chip derates these figures as it
 derates its own tree. The block's constraints take 0.95 of every delay on
 early paths and 1.05 on late ones, and the grade raises late cell delays to
 1.113 at the slow corner and late clock cell delays to 1.092 at the fast
@@ -210,8 +210,8 @@ about 17 mV at the 2 um minimum (hand estimates). We chose 150 um, twice
 the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
-sustained workload (104.5 mW at 1.2 V) is 0.53 mV (0.044%) on ``VDD`` and
-0.56 mV (0.046%) on ``VSS`` (Release 1.5, run 41). Nearly all of the 2%
+sustained workload (104.1 mW at 1.2 V) is 0.56 mV (0.047%) on ``VDD`` and
+0.50 mV (0.041%) on ``VSS`` (Release 1.6 candidate, run 46). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -238,24 +238,24 @@ the sign-off's drop (10th to 90th percentile). The drops:
      - supply
      - ``VDD``
      - ``VSS``
-   * - sign-off (Release 1.5, run 41)
-     - 1.2 V, 104.5 mW
-     - 0.53 mV (0.044%)
-     - 0.56 mV (0.046%)
-   * - layout tool, slow (run 41)
-     - 1.08 V, 66.9 mW
-     - 0.68 mV (0.063%)
-     - 0.66 mV (0.061%)
-   * - layout tool, fast (run 41)
-     - 1.32 V, 98.6 mW
-     - 0.80 mV (0.060%)
+   * - sign-off (Release 1.6 candidate, run 46)
+     - 1.2 V, 104.1 mW
+     - 0.56 mV (0.047%)
+     - 0.50 mV (0.041%)
+   * - layout tool, slow (run 46)
+     - 1.08 V, 66.6 mW
+     - 0.64 mV (0.059%)
+     - 0.59 mV (0.055%)
+   * - layout tool, fast (run 46)
+     - 1.32 V, 98.1 mW
      - 0.75 mV (0.057%)
+     - 0.69 mV (0.052%)
    * - layout tool with the fitted values, slow (Release 1.2, run 14)
      - 1.08 V, 65.8 mW
      - 3.25 mV (0.301%)
      - 4.27 mV (0.395%)
 
-The chip should plan with 0.07% on each rail, the layout tool's largest
+The chip should plan with 0.06% on each rail, the layout tool's largest
 figure (``VDD`` at slow), because the sign-off's figure holds at the
 nominal supply alone. That is under 1 mV at either supply, so nearly all of the 2% is
 still the chip's.
@@ -265,7 +265,7 @@ then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-layout of the Release 1.5 (run 41):
+layout of the Release 1.6 candidate (run 46):
 
 .. list-table::
    :header-rows: 1
@@ -276,19 +276,19 @@ layout of the Release 1.5 (run 41):
      - drop ``VDD``, ``VSS`` (layout tool, fast)
      - grid electromigration, worst ratio
    * - sustained workload
-     - 104.5 mW
-     - 0.044%, 0.046%
-     - 0.060%, 0.057%
-     - 0.22 (Metal1 rail, fast)
+     - 104.1 mW
+     - 0.047%, 0.041%
+     - 0.057%, 0.052%
+     - 0.20 (Metal1 rail, fast)
    * - self-test
-     - 148.7 mW
-     - 0.051%, 0.059%
-     - 0.082%, 0.098%
+     - 147.6 mW
+     - 0.077%, 0.062%
+     - 0.078%, 0.087%
      - 0.35 (Metal1 rail, fast)
 
-The chip's grid must carry the self-test's 149 mW for 0.44 ms at a time,
+The chip's grid must carry the self-test's 148 mW for 0.44 ms at a time,
 about 42% more than the sustained workload, and should plan the block's
-drop at 0.1% on each rail, the worst figure above.
+drop at 0.09% on each rail, the worst figure above.
 
 Keep-outs
 ---------
@@ -321,7 +321,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(Release 1.5, run 39):
+(Release 1.6 candidate, run 45):
 
 .. list-table::
    :header-rows: 1
@@ -329,28 +329,28 @@ The density rules of every other layer pass on the block's GDS alone
    * - layer
      - global density
    * - Activ
-     - 35.57%
+     - 35.58%
    * - GatPoly
-     - 21.98%
+     - 21.93%
    * - Metal1
-     - 37.09%
+     - 37.07%
    * - Metal2
-     - 36.74%
+     - 36.45%
    * - Metal3
-     - 37.34%
+     - 37.23%
    * - Metal4
-     - 38.77%
+     - 38.89%
    * - Metal5
-     - 37.64%
+     - 38.20%
    * - TopMetal1
      - 34.42%
 
 The delivered SPEF holds no fill, as the sign-off's extraction does not.
 The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
-is 1.851 to 2.263 ns (skew 0.413 ns), up to 0.143 ns later than without
-fill, and at fast 0.820 to 0.975 ns (skew 0.155 ns), up to 0.061 ns later
-(Release 1.5, run 41). A chip that balances its clock to the block's insertion should
+is 1.718 to 2.171 ns (skew 0.454 ns), up to 0.127 ns later than without
+fill, and at fast 0.783 to 0.973 ns (skew 0.190 ns), up to 0.057 ns later
+(Release 1.6 candidate, run 46). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -360,7 +360,7 @@ The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
 of parasitics. Setup is at slow in the functional mode, which binds it,
-and hold at fast in both modes, on the layout of Release 1.5 (run 41):
+and hold at fast in both modes, on the layout of the Release 1.6 candidate (run 46):
 
 .. list-table::
    :header-rows: 1
@@ -370,26 +370,26 @@ and hold at fast in both modes, on the layout of Release 1.5 (run 41):
      - hold, functional
      - hold, scan shift
    * - delivered SPEF, nominal
-     - +0.330 ns
-     - +0.083 ns
-     - +0.083 ns
+     - +0.254 ns
+     - +0.085 ns
+     - +0.062 ns
    * - delivered SPEF, at the bound
-     - +0.227 ns
-     - +0.068 ns
-     - +0.068 ns
+     - +0.200 ns
+     - +0.076 ns
+     - +0.060 ns
    * - fill grounded on both sides, at the bound
-     - +0.129 ns
-     - +0.071 ns
-     - +0.071 ns
+     - +0.078 ns
+     - +0.080 ns
+     - +0.064 ns
    * - late side with the fill grounded, early side without, at the bound
-     - +0.071 ns
-     - +0.065 ns
-     - +0.048 ns
+     - +0.035 ns
+     - +0.052 ns
+     - +0.036 ns
 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
-0.00015 fF/um to their neighbours, against 0.045 fF/um on
-signal nets (slow corner, Release 1.5, run 41). Paths through the
+0.00015 fF/um to their neighbours, against 0.044 fF/um on
+signal nets (slow corner, Release 1.6 candidate, run 46). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -397,10 +397,10 @@ neighbours.
 Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
-clock wire is at 0.52 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_4_0_0_clk``, Release 1.5, run 41; 0.46 in Release 1.2). On the
-supply grid the worst is a ``VSS`` rail on Metal1 at 0.22 of its limit
-and the worst via at 0.16, both at fast (``make power-em``, run 41), and
+clock wire is at 0.44 of its limit (a clock trunk's Metal1 pin wire,
+``clknet_0__000573_``, Release 1.6 candidate, run 46; 0.46 in Release 1.2). On the
+supply grid the worst is a Metal1 rail at 0.20 of its limit on either net
+and the worst via at 0.13, both at fast (``make power-em``, run 46), and
 0.35 on a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
@@ -439,7 +439,7 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,318
-cycles (Release 1.5, run 41). The self-test's 300 flip-flops are in the
+cycles (Release 1.6 candidate, run 46). The self-test's 300 flip-flops are in the
 chains. No ATPG patterns are delivered.
 
 Memory self-test
@@ -477,18 +477,18 @@ converges again. The test's power is under Power.
 Not checked
 -----------
 
-- The clock trunk rule of the grade is not met everywhere: two of the
-  620 trunk nets keep 0.9 um of wire in five pieces off the rule, the
-  longest a 0.5 um Metal5 taper (Release 1.5, run 41, listed in
+- The clock trunk rule of the grade is not met everywhere: three of the
+  625 trunk nets keep 0.3 um of wire in three pieces off the rule, each
+  about 0.1 um, the longest a Metal4 taper (Release 1.6 candidate, run 46, listed in
   ``signoff/pending``; one net and 0.1 um in Release 1.2).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
 - The timed netlist runs take seven cases at the slow corner and three
   (``move``, ``mbist`` and ``echo``) at the fast corner's minimum delays;
   no typical corner is simulated, and hold elsewhere rests on static
-  timing (run 41).
+  timing (runs 46 and 48).
 - The kit's extra DRC rules found no marker on the filled GDS of the
-  Release 1.5 layout (run 42); the release run itself does not run them.
+  Release 1.6 candidate's layout (run 47); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
   coupling through floating fill to a switching neighbour.
 - The electromigration limits are graded with an activation energy and
@@ -565,8 +565,9 @@ mode's constraints with the grade applied and without the input drivers.
 The chip takes the model of the mode that it times: a Liberty cell cannot
 follow the block's own case analysis, in which ``scan_mode`` holds the
 reset synchronizers released and ``scan_en`` opens the clock gates. The
-two models differ by up to 0.61 ns on the AXI4-Lite ready outputs and by
-0.25 ns on ``rst_n`` at the slow corner (Release 1.5, run 41).
+two models differ at the slow corner by up to 0.61 ns on the AXI4-Lite
+ready outputs (Release 1.5, run 41) and by 0.29 ns on ``rst_n`` (Release
+1.6 candidate, run 46).
 
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
@@ -575,8 +576,8 @@ to the ``dfe`` instance as to any cell. That derate is a data cell's,
 0.95 early at both corners, and 1.05 late at fast and 1.113 at slow. At
 the fast corner the grade ages the block's clock cells alone, by 1.092,
 which no derate of the instance can follow, so the late clock-to-output
-arcs there carry the difference themselves. It is 24 to 36 ps, more for
-a slower clock edge at the pin (Release 1.5, run 41).
+arcs there carry the difference themselves. It is 22 to 36 ps, more for
+a slower clock edge at the pin (Release 1.6 candidate, run 46).
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry
@@ -587,14 +588,14 @@ and early ones lowered until each covers the netlist's own figure, with
 1 ps to spare. Setup and hold entries also take the error that a timer
 could make by interpolating between them, from the curvature of the
 netlist's figures, which is up to 12 ps at slow edges. At the slow corner
-the late arcs read up to 23 ps long (``mbist_done``, whose register drives
+the late arcs read up to 22 ps long (``m_axis_tdata[7]``, whose register drives
 the east pin from the middle of the block), because the chip's 1.113 also
 falls on the block's wires, which the block derates by 1.05.
 
 ``rst_n`` and ``aresetn`` have setup arcs against both clocks. The
 block's constraints bound these paths to 8 ns without the clock's
 insertion delay, so their arcs leave it out too and read up to 0.90 ns
-(fast) and 1.99 ns (slow) later than the writer gave them.
+(fast) and 1.98 ns (slow) later than the writer gave them.
 They reach only synchronizers. A chip that bounds them from its reset
 source to the pin with the clock's latency left out keeps the block's
 8 ns, and one that times them against the clock is pessimistic by the
@@ -618,10 +619,10 @@ router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(Release 1.5, run 41). Under the constraints that the models were
+(Release 1.6 candidate, run 46). Under the constraints that the models were
 written with, which leave out the input drivers, it gives the routed
-database's within 1 ps: +0.330 and +0.231 ns at slow, +3.034 and
-+0.078 ns at fast.
+database's within 1 ps: +0.253 and +0.250 ns at slow, +2.845 and
++0.080 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -630,11 +631,11 @@ database's within 1 ps: +0.330 and +0.231 ns at slow, +3.034 and
      - setup (ns)
      - hold (ns)
    * - slow
-     - +0.330
-     - +0.247
+     - +0.254
+     - +0.266
    * - fast
-     - +2.993
-     - +0.083
+     - +2.868
+     - +0.084
 
 Each model was compared with the flat netlist under the same constraints
 with every port budget at zero, so that a port's slack gives its own
@@ -643,7 +644,7 @@ with the constraints' 20 fF loads, and again at 0.3 ns edges on every
 input with 50 fF loads, between the entries of the model's tables.
 ``make check-handoff`` fails where an arc of either mode does not bound
 the netlist, or exceeds it by more than 20 ps (setup), 35 ps (hold),
-5 ps (early) or 30 ps (late). On the layout of Release 1.5 (run 41) the
+5 ps (early) or 30 ps (late). On the layout of the Release 1.6 candidate (run 46) the
 margins by which the models bound the netlist were, over both modes and
 both points:
 
@@ -656,15 +657,15 @@ both points:
      - clock to output, early (ps)
      - clock to output, late (ps)
    * - slow
-     - 1.0 to 14.5
-     - 1.0 to 31.5
-     - 0.7 to 4.2
-     - 3.4 to 22.7
+     - 1.0 to 12.6
+     - 1.0 to 11.9
+     - 0.7 to 4.3
+     - 3.7 to 21.5
    * - fast
-     - 1.0 to 7.6
-     - 1.0 to 11.2
-     - 0.7 to 2.1
-     - 1.1 to 2.5
+     - 1.0 to 7.7
+     - 1.0 to 7.3
+     - 0.7 to 2.2
+     - 1.0 to 2.6
 
 Some ports in the functional mode at ideal edges, on the same layout:
 
@@ -679,46 +680,46 @@ Some ports in the functional mode at ideal edges, on the same layout:
      - fast, model
    * - ``s_axis_tdata[0]``
      - setup / hold
-     - -0.496 / 1.045
-     - -0.495 / 1.046
-     - -0.301 / 0.483
-     - -0.300 / 0.484
+     - -0.600 / 1.098
+     - -0.599 / 1.099
+     - -0.347 / 0.521
+     - -0.346 / 0.522
    * - ``s_axis_tvalid``
      - setup / hold
-     - 1.336 / 1.031
-     - 1.337 / 1.033
-     - 0.415 / 0.480
-     - 0.416 / 0.482
+     - 1.485 / 0.645
+     - 1.486 / 0.646
+     - 0.386 / 0.374
+     - 0.387 / 0.375
    * - ``s_axil_wdata[0]``
      - setup / hold
-     - -0.871 / 1.373
-     - -0.870 / 1.374
+     - -0.883 / 1.382
+     - -0.882 / 1.383
+     - -0.418 / 0.590
      - -0.417 / 0.591
-     - -0.416 / 0.592
    * - ``rst_n``
      - setup to ``clk``
-     - 0.801
-     - 0.802
-     - 0.306
-     - 0.307
+     - 1.082
+     - 1.083
+     - 0.407
+     - 0.408
    * - ``m_axis_tdata[0]``
      - clock to output, late / early
-     - 3.283 / 2.752
-     - 3.298 / 2.751
-     - 1.327 / 1.154
-     - 1.328 / 1.153
+     - 4.532 / 3.789
+     - 4.550 / 3.786
+     - 1.739 / 1.522
+     - 1.741 / 1.520
    * - ``m_axis_tvalid``
      - clock to output, late / early
-     - 2.811 / 2.397
-     - 2.826 / 2.396
-     - 1.173 / 1.031
-     - 1.175 / 1.031
+     - 2.781 / 2.369
+     - 2.796 / 2.368
+     - 1.166 / 1.027
+     - 1.167 / 1.026
    * - ``s_axil_rdata[0]``
      - clock to output, late / early
-     - 2.679 / 2.271
-     - 2.683 / 2.270
-     - 1.088 / 0.950
-     - 1.090 / 0.950
+     - 2.716 / 2.298
+     - 2.721 / 2.297
+     - 1.107 / 0.965
+     - 1.109 / 0.964
 
 Times are in ns from the clock edge at the block's pin, with the grade and
 the block's on-chip variation applied and a 20 fF load on each output.
@@ -857,3 +858,58 @@ What the chip and software see:
   size of three clusters, as before.
 
 ``ID`` reads as in Release 1.4.
+
+Release 1.6 candidate
+---------------------
+
+The Release 1.6 candidate is commit afdf207 (run 46). It passes the whole
+sign-off under the release bars and every own check but the timed netlist
+run of ``mbist_abort`` at slow, whose classifier is mended and which then
+passes on the same netlist (runs 46 and 48, README). Its release run has
+not been made, and the views of these notes are the candidate's. Release 1.5's
+figures are in these notes as of commit 37261c6. The candidate mends two
+faults in the handling of a reset that meets an AXI4-Lite transfer
+(design review, P7 and P8). The mended RTL has a layout of its own, built
+by Release 1.5's scripts, so every view must be taken from the candidate
+and mixed with none of an earlier release. The outline, the ports and
+their places are those of Release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.5 (run 41)
+     - Release 1.6 candidate (run 46)
+   * - setup at slow, sign-off
+     - +0.330 ns
+     - +0.255 ns
+   * - hold at fast, sign-off
+     - +0.083 ns
+     - +0.085 ns
+   * - ``dfe.v`` with its SPEF, setup at slow and hold at fast
+     - +0.330 ns, +0.083 ns
+     - +0.254 ns, +0.084 ns
+   * - scan chains
+     - 10 chains of 1,626 to 1,627 flip-flops, one lockup latch
+     - the same lengths, one lockup latch
+   * - clock insertion at the pins, ``clk`` at slow
+     - 1.520 to 1.877 ns, mean 1.798 ns
+     - 1.403 to 1.822 ns, mean 1.724 ns
+
+What the chip and software see:
+
+- A write whose channels the master presents as ``rst_n`` falls, with
+  neither accepted before the fall, is taken after the release, answered
+  ``OKAY`` and takes effect. Release 1.5 could answer it ``SLVERR`` and
+  drop it when both channels were presented during the reset.
+- A read of ``DROPPED``, ``SYNC_IGNORED``, ``MOVES`` or ``STATUS`` whose
+  response the master has taken clears what it returned even when
+  ``aresetn`` falls at once after the handshake. In Release 1.5 a fall
+  within about 8 ns of it left the count to be returned again.
+
+The register map, reset values, access times and ``ID`` are those of
+Release 1.5. The timing views differ. For example, the late
+clock-to-output of ``m_axis_tdata[0]`` at slow is 4.55 ns in the model
+against 3.30 ns in Release 1.5, because its register is placed farther
+from the pin. The sign-off times it under the block's constraints with
+positive slack (run 46).
