@@ -90,6 +90,7 @@ script that made them were not kept):
   ps, after the ``clk`` release of 210,790,171 ps: ``after release: ...``,
   ``FAIL timing checks``, exit status 1.
 
-The other nine timed cases of run 46 passed with the old classifier, and
-the new one was not run on them. A release run at the mended commit has
-not been made.
+The new classifier was also run, without simulating again, on the logs
+and traces of the other nine timed cases of run 46: each passes as before,
+with class tables equal byte for byte. A release run at the mended commit
+has not been made.
