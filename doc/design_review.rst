@@ -394,9 +394,9 @@ Reset faults of Release 1.5
 
 Testing Release 1.5 from its interface found two faults in the handling
 of a reset that meets a transfer. Both break a rule of the interface. They
-are corrected in the RTL of the Release 1.6 candidate, which has a layout
-of its own. Each test failed on the Release 1.5 RTL and passes on the
-candidate's (run 43).
+are corrected in the RTL of Release 1.6, which has a layout of its own.
+Each test failed on the Release 1.5 RTL and passes on Release 1.6's (run
+43).
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ same 0.1 ns.
 Both constraint files add this tolerance to the uncertainty of every path
 between the two clocks, which is then 0.34 ns for setup and 0.15 ns for
 hold against 0.24 ns and 0.05 ns within one clock. The flow repairs hold
-against it, and on the layout of the Release 1.6 candidate (run 46) no crossing is among
+against it, and on the layout of Release 1.6 (run 49) no crossing is among
 the ten worst hold paths at the fast corner, which are all AXI4-Lite
 inputs (from 0.085 ns). Every crossing meets setup at the slow
 corner by more than 2.6 ns. A wider tolerance would need more hold repair
@@ -32,8 +32,8 @@ earliest and the latest of those clock pins, and they are exactly the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the timing models,
 whose tables also give them for slower edges at the pin. The mean is taken
 over the flip-flops, from which the port budgets count. The figures come
-from the sessions that wrote the models (``make handoff``, Release 1.6 candidate,
-run 46), and are the same in both modes.
+from the sessions that wrote the models (``make handoff``, Release 1.6,
+run 49), and are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ the block's own strap pitch, because it leaves most of TopMetal2 to the
 chip's routing and fill and needs no alignment to the block. With these
 crossings as ideal sources, the static drop inside the block at the
 sustained workload (104.1 mW at 1.2 V) is 0.56 mV (0.047%) on ``VDD`` and
-0.50 mV (0.041%) on ``VSS`` (Release 1.6 candidate, run 46). Nearly all of the 2%
+0.50 mV (0.041%) on ``VSS`` (Release 1.6, run 49). Nearly all of the 2%
 per rail is therefore left to the chip's grid and package. The chip grid
 may be finer or at any offset, but it should give every TopMetal1 strap a
 crossing of its own net at least every 300 um.
@@ -238,15 +238,15 @@ the sign-off's drop (10th to 90th percentile). The drops:
      - supply
      - ``VDD``
      - ``VSS``
-   * - sign-off (Release 1.6 candidate, run 46)
+   * - sign-off (Release 1.6, run 49)
      - 1.2 V, 104.1 mW
      - 0.56 mV (0.047%)
      - 0.50 mV (0.041%)
-   * - layout tool, slow (run 46)
+   * - layout tool, slow (run 49)
      - 1.08 V, 66.6 mW
      - 0.64 mV (0.059%)
      - 0.59 mV (0.055%)
-   * - layout tool, fast (run 46)
+   * - layout tool, fast (run 49)
      - 1.32 V, 98.1 mW
      - 0.75 mV (0.057%)
      - 0.69 mV (0.052%)
@@ -265,7 +265,7 @@ then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-layout of the Release 1.6 candidate (run 46):
+layout of the Release 1.6 (run 49):
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ kit's global TopMetal2 minimum (rule ``TM2.c``) because it has no
 TopMetal2, and the chip's straps and fill must bring the chip's
 TopMetal2 density over the block within that rule like everywhere else.
 The density rules of every other layer pass on the block's GDS alone
-(Release 1.6 candidate, run 45):
+(Release 1.6, run 45):
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,7 @@ The fill is floating, so its capacitance lies between none and that of
 the same shapes grounded. With the fill grounded, the ``clk`` insertion at slow
 is 1.718 to 2.171 ns (skew 0.454 ns), up to 0.127 ns later than without
 fill, and at fast 0.783 to 0.973 ns (skew 0.190 ns), up to 0.057 ns later
-(Release 1.6 candidate, run 46). A chip that balances its clock to the block's insertion should
+(Release 1.6, run 49). A chip that balances its clock to the block's insertion should
 take these as the upper end of the range.
 
 Crosstalk and electromigration
@@ -360,7 +360,7 @@ The timing models and the sign-off take no account of a switching
 neighbour. Inside the block, the flow bounds it with late arrivals that
 count every coupling twice and early ones that count none, on three sets
 of parasitics. Setup is at slow in the functional mode, which binds it,
-and hold at fast in both modes, on the layout of the Release 1.6 candidate (run 46):
+and hold at fast in both modes, on the layout of Release 1.6 (run 49):
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ and hold at fast in both modes, on the layout of the Release 1.6 candidate (run 
 The last row is the bound of the delivered layout. The clock trunks are
 routed at double width and spacing on Metal4 and Metal5, so they couple
 0.00015 fF/um to their neighbours, against 0.044 fF/um on
-signal nets (slow corner, Release 1.6 candidate, run 46). Paths through the
+signal nets (slow corner, Release 1.6, run 49). Paths through the
 block's ports are bounded only up to the port with the constraints'
 budgets, so the chip bounds the wire beyond the pin with its own
 neighbours.
@@ -398,9 +398,9 @@ Every wire and via of the block carries its switching or supply current
 within the kit's limits graded to 15 years at 125 C (derivation in the
 block's specification, section Electromigration). The worst signal or
 clock wire is at 0.44 of its limit (a clock trunk's Metal1 pin wire,
-``clknet_0__000573_``, Release 1.6 candidate, run 46; 0.46 in Release 1.2). On the
+``clknet_0__000573_``, Release 1.6, run 49; 0.46 in Release 1.2). On the
 supply grid the worst is a Metal1 rail at 0.20 of its limit on either net
-and the worst via at 0.13, both at fast (``make power-em``, run 46), and
+and the worst via at 0.13, both at fast (``make power-em``, run 49), and
 0.35 on a Metal1 rail with the self-test's activity (Power). The TopVia2
 arrays and the TopMetal2 straps over the block are the chip's to size.
 
@@ -439,7 +439,7 @@ The ten chains run from ``scan_in[n]`` to ``scan_out[n]``:
 
 The lockup latch is open while the ``aclk`` pin is low. ``make scan-sim``
 shifts a pattern through all ten chains of the routed netlist in 3,318
-cycles (Release 1.6 candidate, run 46). The self-test's 300 flip-flops are in the
+cycles (Release 1.6, run 49). The self-test's 300 flip-flops are in the
 chains. No ATPG patterns are delivered.
 
 Memory self-test
@@ -479,7 +479,7 @@ Not checked
 
 - The clock trunk rule of the grade is not met everywhere: three of the
   625 trunk nets keep 0.3 um of wire in three pieces off the rule, each
-  about 0.1 um, the longest a Metal4 taper (Release 1.6 candidate, run 46, listed in
+  about 0.1 um, the longest a Metal4 taper (Release 1.6, run 49, listed in
   ``signoff/pending``; one net and 0.1 um in Release 1.2).
 - The drop in the chip's TopMetal2 and the TopVia2 arrays is not in the
   IR figure, which feeds the block at ideal crossings.
@@ -488,7 +488,7 @@ Not checked
   no typical corner is simulated, and hold elsewhere rests on static
   timing (runs 46 and 48).
 - The kit's extra DRC rules found no marker on the filled GDS of the
-  Release 1.6 candidate's layout (run 47); the release run itself does not run them.
+  Release 1.6 layout (run 47); the release run itself does not run them.
 - Crosstalk is bounded with the fill grounded, which is not a bound for
   coupling through floating fill to a switching neighbour.
 - The electromigration limits are graded with an activation energy and
@@ -567,7 +567,7 @@ follow the block's own case analysis, in which ``scan_mode`` holds the
 reset synchronizers released and ``scan_en`` opens the clock gates. The
 two models differ at the slow corner by up to 0.61 ns on the AXI4-Lite
 ready outputs (Release 1.5, run 41) and by 0.29 ns on ``rst_n`` (Release
-1.6 candidate, run 46).
+1.6, run 49).
 
 The setup and hold arcs contain the block's clock tree and its derates.
 The clock-to-output arcs are written without derates, so the chip must
@@ -577,7 +577,7 @@ to the ``dfe`` instance as to any cell. That derate is a data cell's,
 the fast corner the grade ages the block's clock cells alone, by 1.092,
 which no derate of the instance can follow, so the late clock-to-output
 arcs there carry the difference themselves. It is 22 to 36 ps, more for
-a slower clock edge at the pin (Release 1.6 candidate, run 46).
+a slower clock edge at the pin (Release 1.6, run 49).
 
 Every arc is then made to bound the delivered netlist. ``make handoff``
 times ``dfe.v`` with its SPEF under the mode's constraints at every entry
@@ -619,7 +619,7 @@ router violation. The same top reads each model beside the kit's Liberty
 at its corner, and every model pin matches an abstract pin.
 
 ``dfe.v`` with its SPEF and ``dfe_func.sdc`` gives these worst slacks
-(Release 1.6 candidate, run 46). Under the constraints that the models were
+(Release 1.6, run 49). Under the constraints that the models were
 written with, which leave out the input drivers, it gives the routed
 database's within 1 ps: +0.253 and +0.250 ns at slow, +2.845 and
 +0.080 ns at fast.
@@ -644,7 +644,7 @@ with the constraints' 20 fF loads, and again at 0.3 ns edges on every
 input with 50 fF loads, between the entries of the model's tables.
 ``make check-handoff`` fails where an arc of either mode does not bound
 the netlist, or exceeds it by more than 20 ps (setup), 35 ps (hold),
-5 ps (early) or 30 ps (late). On the layout of the Release 1.6 candidate (run 46) the
+5 ps (early) or 30 ps (late). On the layout of Release 1.6 (run 49) the
 margins by which the models bound the netlist were, over both modes and
 both points:
 
@@ -859,27 +859,24 @@ What the chip and software see:
 
 ``ID`` reads as in Release 1.4.
 
-Release 1.6 candidate
----------------------
+Release 1.6
+-----------
 
-The Release 1.6 candidate is commit afdf207 (run 46). It passes the whole
-sign-off under the release bars and every own check but the timed netlist
-run of ``mbist_abort`` at slow, whose classifier is mended and which then
-passes on the same netlist (runs 46 and 48, README). Its release run has
-not been made, and the views of these notes are the candidate's. Release 1.5's
-figures are in these notes as of commit 37261c6. The candidate mends two
-faults in the handling of a reset that meets an AXI4-Lite transfer
-(design review, P7 and P8). The mended RTL has a layout of its own, built
-by Release 1.5's scripts, so every view must be taken from the candidate
-and mixed with none of an earlier release. The outline, the ports and
-their places are those of Release 1.5.
+Release 1.6 is commit 729562e (run 49). It passes the whole sign-off
+under the release bars and every own check, and the views of these notes
+are its own. Release 1.5's figures are in these notes as of commit
+37261c6. Release 1.6 mends two faults in the handling of a reset that
+meets an AXI4-Lite transfer (design review, P7 and P8). The mended RTL
+has a layout of its own, built by Release 1.5's scripts, so every view
+must be taken from Release 1.6 and mixed with none of an earlier release.
+The outline, the ports and their places are those of Release 1.5.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - Release 1.5 (run 41)
-     - Release 1.6 candidate (run 46)
+     - Release 1.6 (run 49)
    * - setup at slow, sign-off
      - +0.330 ns
      - +0.255 ns
@@ -912,4 +909,4 @@ Release 1.5. The timing views differ. For example, the late
 clock-to-output of ``m_axis_tdata[0]`` at slow is 4.55 ns in the model
 against 3.30 ns in Release 1.5, because its register is placed farther
 from the pin. The sign-off times it under the block's constraints with
-positive slack (run 46).
+positive slack (run 49).

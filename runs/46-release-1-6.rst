@@ -170,3 +170,6 @@ Every case keeps latency 22 and compares every symbol. The runs find
 more violations inside the reset windows than Release 1.5's (87 against 41
 in ``move`` at slow, 11 against 0 at fast), and none after a synchronized
 release. Why the new layout gives more was not looked into.
+
+Release 1.6 is run 49, at commit 729562e with the mended classifier: the
+same layout, every own check passing.

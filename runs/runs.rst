@@ -600,3 +600,16 @@ a tree exists. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`49 <49-release-1-6>`
+     - 729562e
+     - fresh clone, ``make signoff`` under ``--release``: SIGNOFF PASS
+       and every own check, the ten timed netlist runs among them;
+       Release 1.6, run 43's layout
+     - 3
+     - 111,122 (routed, without fill and diodes)
+     - +0.255 (sign-off)
+     - 0.00
+     - +0.085 (sign-off, fast)
+     - none short of tracks
+     - 0 (DRC clean)
+     - 1.91
