@@ -265,7 +265,7 @@ then draws more than at the sustained workload. ``make power-mbist``
 takes the sign-off's power and static drop with the activity of the
 bench's fault-free test (``+case=mbist``, from its start to
 ``mbist_done``) and solves the grid at both corners with it. On the
-layout of the Release 1.6 (run 49):
+layout of Release 1.6 (run 49):
 
 .. list-table::
    :header-rows: 1
