@@ -14,7 +14,8 @@ it, and then every own check. ``make signoff`` ended with::
 
 729562e differs from run 46's commit afdf207 in the classifier of the
 timed netlist runs (run 48), the pending row of the placement stage's
-setup estimate, and documents. Nothing else ran beside it. The layout is
+setup estimate, and documents. Beside it ran only, after the sign-off's
+verdict, a short script that hashed the GDS records. The layout is
 run 43's and run 46's: the DEF (``bf1503f488a4``) and the routed netlist
 (``1da383c43c83``) are equal byte for byte, and the GDS record for record
 but for the dates of its library and cell records (``6dbf96d4eee3`` over
@@ -116,4 +117,6 @@ From ``build/dfe/netlist_sim/summary.txt``::
 
 Every case keeps latency 22, compares every symbol and has no violation
 after a synchronized release. ``mbist_abort`` at slow sorts its 6,680
-violations into the same 12 classes as run 48.
+violations into the same 12 classes as run 48. The runs took longer than
+run 46's on the same netlist (``placement`` at slow 8,295 s against 6,845
+s); why was not looked into.
